@@ -25,6 +25,9 @@ if {[llength $capture_names] != 1 || [llength $table_names] != 4} {
 place_macro -macro_name [lindex $capture_names 0] -location [list $core_left $core_bottom] -orientation MY
 
 # Stack the table memories on the east edge from the north, arc 0 on top, pins facing west
+# Leave 2.16 um between them. Abutted, the M4 blockage of the macro below sits
+# 48 nm under the lowest pin (rd_out[0]) and the router cannot reach it cleanly.
+set table_gap 2.16
 set top $core_top
 foreach name [lsort -dictionary $table_names] {
   set master [[$block findInst $name] getMaster]
@@ -32,6 +35,7 @@ foreach name [lsort -dictionary $table_names] {
   set height [expr {[$master getHeight] / $dbu}]
   set top [expr {$top - $height}]
   place_macro -macro_name $name -location [list [expr {$core_right - $width}] $top] -orientation R0
+  set top [expr {$top - $table_gap}]
 }
 
 # Check that snapping to the pin tracks left every macro flush with its edges

@@ -16,10 +16,10 @@ set targets(pin_sides) {
 set targets(centre_pins) {clk north}
 set targets(centre_tolerance_um) 1.0
 
-# Macros: orientation, core edges each instance touches, and a column abutted to an edge
+# Macros: orientation, core edges each instance touches, and a column from an edge with its spacing
 set targets(macros) {
   fakeram_256x128 {orientation MY flush {west south} count 1}
-  fakeram7_128x64 {orientation R0 flush {east} column north count 4}
+  fakeram7_128x64 {orientation R0 flush {east} column north spacing 2.16 count 4}
 }
 set targets(keepout_um) 2.0
 
