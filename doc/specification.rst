@@ -257,7 +257,7 @@ Cross-lane compare
 
 Whole-cycle deskew cannot align records from lanes that differ by part of a
 word, and in 128b/130b the block end moves within the word from block to
-block. The compare therefore keeps up to four records of each lane in order
+block. The compare therefore keeps up to three records of each lane in order
 and judges the oldest record of every enabled lane once all of them have one.
 Records are paired by their tags, each corrected by a programmed offset per
 lane. Records whose corrected tags differ by more than a programmed tolerance
@@ -277,6 +277,13 @@ arrives in the same cycle is kept. A global arc names its lanes by an 8-bit
 mask and a 3-bit source select instead of full mask and value words over all
 lane events. This keeps the table at 64 words of 32 bits, where full words
 would need about 5,400 flops.
+
+The four arcs of the current state are held in registers. In every cycle the
+table is read ahead for the next state of each of the four arcs, and at the
+arm edge for ``GSEQ_INIT``, and the taken arc selects which set is loaded.
+The 16-way table select therefore runs in parallel with the arc evaluation
+instead of ahead of it, and the path from the state through the arcs to the
+consumed pulses stays within one cycle.
 
 Pipeline and trigger latency
 ----------------------------
@@ -483,6 +490,15 @@ pins. A band of about 25 um north of the row holds the top logic. Each
 ``lane_gather`` slice sits above its partition, and the compare, global
 sequencer, timestamp, AXI slave and cfg hub sit at the centre under the north
 pins.
+
+The gather's centre registers (events, hits and record fields) are placed by
+script before global placement, in every second row of the band's middle at
+the die centre, one 12 um column per lane with lane 0 at the west. They are
+released to repair and legalization after global placement. Left to the
+placer, they drift towards their lanes and take the held pulses of the global
+sequencer and the cross-lane compare with them, so that one cycle's paths
+cross the band twice. Their inputs then carry the wire from the lane slice to
+the centre in a cycle of their own, with only the deskew select ahead of it.
 
 The floorplan script of the top derives the die from the lane abstract. It
 steps the partitions on a 0.576 um grid that is common to the M1 to M7 tracks,

@@ -45,14 +45,15 @@ module global_sequencer
   logic [LANES-1:0][SOURCES-1:0]       pulse;
   logic [LANES-1:0][SOURCES-1:0]       seen;
 
-  logic [GLOBAL_STATES-1:0]            state_onehot;
   logic [ARCS-1:0][ARC_BITS-1:0]       arc;
+  logic [ARCS-1:0][3:0]                candidate_state;
+  logic [ARCS-1:0][ARCS-1:0][ARC_BITS-1:0] candidate;
+  logic [ARCS-1:0][ARC_BITS-1:0]       next_arc;
   logic [ARCS-1:0][SOURCES-1:0]        source_onehot;
   logic [ARCS-1:0]                     arc_true;
   logic [ARCS-1:0]                     take;
   logic                                taken;
   logic [3:0]                          next_state;
-  logic [GLOBAL_STATES-1:0]            next_onehot;
   logic                                taken_trigger;
   logic [GLOBAL_FLAGS-1:0]             taken_flags;
   logic                                taken_capture_stop;
@@ -120,22 +121,32 @@ module global_sequencer
     end
   end
 
-  // Read and evaluate the four arcs of the current state
+  // Read ahead the arcs of each state that the current arcs lead to, and of GSEQ_INIT at the arm edge.
+  // The current state's arcs then come from registers, and the table select stays off the transition loop.
+  for (genvar target = 0; target < ARCS; target++) begin : gen_candidate
+    logic [GLOBAL_STATES-1:0] row_select;
+
+    assign candidate_state[target] = (target == 0 && arm_edge) ? initial_state : arc[target][20:17];
+    assign row_select = GLOBAL_STATES'(1) << candidate_state[target];
+
+    always_comb begin
+      candidate[target] = '0;
+      for (int row = 0; row < GLOBAL_STATES; row++) begin
+        for (int index = 0; index < ARCS; index++) begin
+          candidate[target][index] = candidate[target][index] | ({ARC_BITS{row_select[row]}} & arc_table[row * ARCS + index]);
+        end
+      end
+    end
+  end
+
+  // Evaluate the four arcs of the current state
   for (genvar index = 0; index < ARCS; index++) begin : gen_evaluate
     logic [ARC_BITS-1:0] word;
     logic [LANES-1:0] lanes;
     logic [LANES-1:0] lane_seen;
     logic             lane_condition;
 
-    // Select the arc through the one-hot state
-    always_comb begin
-      word = '0;
-      for (int row = 0; row < GLOBAL_STATES; row++) begin
-        word = word | ({ARC_BITS{state_onehot[row]}} & arc_table[row * ARCS + index]);
-      end
-    end
-
-    assign arc[index] = word;
+    assign word = arc[index];
     assign lanes = word[8:1];
     assign source_onehot[index] = SOURCES'(1) << word[11:9];
 
@@ -160,14 +171,14 @@ module global_sequencer
     taken = take != '0;
   end
 
-  // Select the taken arc's next state, actions and consumed pulses
+  // Select the taken arc's next state, actions, consumed pulses and the next state's arcs
   always_comb begin
     logic [ARC_BITS-1:0] taken_word;
     next_state = state;
-    next_onehot = state_onehot;
+    next_arc = arc;
     if (taken) begin
       next_state = '0;
-      next_onehot = '0;
+      next_arc = '0;
     end
     taken_trigger = 1'b0;
     taken_flags = '0;
@@ -177,7 +188,7 @@ module global_sequencer
       taken_word = arc[index];
       if (take[index]) begin
         next_state = next_state | taken_word[20:17];
-        next_onehot = next_onehot | (GLOBAL_STATES'(1) << taken_word[20:17]);
+        next_arc = next_arc | candidate[index];
         taken_trigger = taken_trigger | taken_word[21];
         taken_flags = taken_flags | taken_word[25:22];
         taken_capture_stop = taken_capture_stop | taken_word[26];
@@ -194,7 +205,7 @@ module global_sequencer
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       state <= '0;
-      state_onehot <= GLOBAL_STATES'(1);
+      arc <= '0;
       trigger <= 1'b0;
       flags <= '0;
       capture_stop <= 1'b0;
@@ -202,10 +213,10 @@ module global_sequencer
     end else begin
       if (arm_edge) begin
         state <= initial_state;
-        state_onehot <= GLOBAL_STATES'(1) << initial_state;
+        arc <= candidate[0];
       end else begin
         state <= next_state;
-        state_onehot <= next_onehot;
+        arc <= next_arc;
       end
       trigger <= taken_trigger;
       flags <= taken_flags;

@@ -175,3 +175,50 @@ set top_rows [lmap entry [lrange [lsort -integer -decreasing -index 1 $top_rows]
 set targets [register_targets $pairs]
 set placed [settle $targets $top_rows [$core xMax]]
 puts "port_registers: $placed of [llength $targets] trigger registers under the trigger pins"
+
+# Place the gather's centre registers in the middle of the band at the die's centre, lane 0 at the west.
+# Left to the placer, they drift towards their lanes and pull the global sequencer's held pulses and the
+# cross-lane compare apart, so that one cycle crosses the band twice.
+set dbu [$block getDbUnitsPerMicron]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set pitch [expr {round($::env(CENTRE_REGISTER_PITCH) * $dbu)}]
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $lane_master} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom && [$box xMin] <= $centre_x - 4 * $pitch && [$box xMax] >= $centre_x + 4 * $pitch} {
+    lappend band_rows [list $row [$box yMin]]
+  }
+}
+set band_rows [lmap entry [lsort -integer -index 1 $band_rows] {lindex $entry 0}]
+set middle [expr {[llength $band_rows] / 2 - $::env(CENTRE_REGISTER_ROWS)}]
+set centre_rows {}
+for {set index 0} {$index < $::env(CENTRE_REGISTER_ROWS)} {incr index} {
+  lappend centre_rows [lindex $band_rows [expr {$middle + 2 * $index}]]
+}
+
+# Find the centre registers by name, lane by lane
+set centre_pattern {u_lane_gather/(flags|hits|record_valid|record_slot|record_link|record_preset|record_lane_ok|record_tag)(\\?\[|\$)}
+set centre_flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && [regexp $centre_pattern [$inst getName]] && [regexp {gen_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    dict lappend centre_flops $lane $inst
+  }
+}
+foreach lane [lsort -integer [dict keys $centre_flops]] {
+  set x [expr {$centre_x + ($lane - 4) * $pitch}]
+  set targets [lmap flop [dict get $centre_flops $lane] {list $flop $x}]
+  set placed [settle $targets $centre_rows [expr {$x + $pitch}]]
+  puts "port_registers: $placed of [llength $targets] centre registers of lane $lane at the centre"
+  if {$placed != [llength $targets]} {
+    utl::error FLW 921 "Lane $lane has centre registers that do not fit in [llength $centre_rows] rows of [expr {double($pitch) / $dbu}] um"
+  }
+}
+if {[dict size $centre_flops] != 8} {
+  utl::error FLW 922 "Found centre registers of [dict size $centre_flops] lanes, expected 8"
+}
