@@ -8,11 +8,12 @@ export TMPDIR := /tmp
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/trg_top.json'))['files']))")
 SIM_MODELS := rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x128.sv rtl/models/ICGx2_ASAP7_75t_L.sv
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/trg_top.json'))['bench']['files']))")
 TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/trg_top.json'))['bench']['plusargs']))")
 
 .PHONY: all cases model-test sim ci clean \
-	lane-synth lane-floorplan lane-gp lane-place lane-check lane-early \
-	lane-views top-synth top-place top-early lane-image
+	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
+	lane-views top-synth top-place top-final top-early lane-image
 
 all: lane-place lane-views top-place
 
@@ -24,10 +25,10 @@ model-test:
 	$(PYTHON) -m unittest discover -s model -v
 
 # Own simulation of the testbench, one run per test
-$(BUILD)/sim/Vtrg_top_tb: $(RTL_FILES) $(SIM_MODELS) tb/trg_top_tb.sv
+$(BUILD)/sim/Vtrg_top_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(BUILD)/sim \
-	  -o Vtrg_top_tb --top-module trg_top_tb $(RTL_FILES) $(SIM_MODELS) tb/trg_top_tb.sv
+	  -o Vtrg_top_tb --top-module trg_top_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
 sim: $(BUILD)/sim/Vtrg_top_tb
 	for test in $(TESTS); do \
@@ -57,6 +58,10 @@ lane-gp: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_FLOW) place
 
+# Lane through the clock tree, routing, fill and GDS
+lane-final: lane-place
+	$(LANE_FLOW) finish
+
 # Hold the placed lane to the floorplan and scan targets
 lane-check:
 	odb=$(LANE_RESULTS)/3_place.odb; test -f $$odb || odb=$(LANE_RESULTS)/3_3_place_gp.odb; \
@@ -71,19 +76,27 @@ lane-early:
 # written in a session of its own so that no corner borrows another's delays.
 # The views are written from a clock-only SDC, because port delays and driving
 # cells in the lane's own constraints would be counted into the boundary arcs.
-LANE_VIEW_STAGE ?= 3_place
+# A routed lane's views read its extracted parasitics. Each corner's library
+# gets a name of its own, so that a session with several corners keeps them all.
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(BUILD)/trg_lane/views
 lane-views:
-	cp $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_RESULTS)/3_9_views.odb
-	cp flow/trg_lane/views.sdc $(LANE_RESULTS)/3_9_views.sdc
+	stage=$(LANE_VIEW_STAGE); views=$${stage%%_*}_9_views; \
+	cp $(LANE_RESULTS)/$$stage.odb $(LANE_RESULTS)/$$views.odb && \
+	cp flow/trg_lane/views.sdc $(LANE_RESULTS)/$$views.sdc && \
+	rm -f $(LANE_RESULTS)/$$views.spef && \
+	if test -f $(LANE_RESULTS)/$$stage.spef; then cp $(LANE_RESULTS)/$$stage.spef $(LANE_RESULTS)/$$views.spef; fi && \
 	for corner in WC BC TC; do \
-	  $(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=$$corner || exit 1; \
+	  $(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$$views CORNERS=$$corner || exit 1; \
 	done
 	mkdir -p $(LANE_VIEWS)
 	cp $(LANE_RESULTS)/trg_lane.lef $(LANE_VIEWS)/trg_lane.lef
-	cp $(LANE_RESULTS)/trg_lane_WC.lib $(LANE_VIEWS)/trg_lane_slow.lib
-	cp $(LANE_RESULTS)/trg_lane_BC.lib $(LANE_VIEWS)/trg_lane_fast.lib
-	cp $(LANE_RESULTS)/trg_lane_TC.lib $(LANE_VIEWS)/trg_lane_typical.lib
+	sed 's/^library *( *trg_lane *)/library (trg_lane_slow)/' $(LANE_RESULTS)/trg_lane_WC.lib > $(LANE_VIEWS)/trg_lane_slow.lib
+	sed 's/^library *( *trg_lane *)/library (trg_lane_fast)/' $(LANE_RESULTS)/trg_lane_BC.lib > $(LANE_VIEWS)/trg_lane_fast.lib
+	sed 's/^library *( *trg_lane *)/library (trg_lane_typical)/' $(LANE_RESULTS)/trg_lane_TC.lib > $(LANE_VIEWS)/trg_lane_typical.lib
+	for corner in slow fast typical; do \
+	  grep -q "^library (trg_lane_$$corner)" $(LANE_VIEWS)/trg_lane_$$corner.lib || exit 1; \
+	done
 
 # Top through placement, with the eight lanes from their abstract
 TOP_FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trg_top/config.mk \
@@ -96,6 +109,10 @@ top-synth:
 
 top-place: top-synth
 	$(TOP_FLOW) floorplan place
+
+# Top through the clock tree, routing and GDS, with the routed lane's views and layout
+top-final: top-place
+	$(TOP_FLOW) finish
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \

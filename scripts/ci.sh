@@ -41,7 +41,7 @@ flow_steps() {
   step lane-place make lane-place JOBS=8
   step lane-check make lane-check
   step lane-early make lane-early
-  step lane-views make lane-views JOBS=8
+  step lane-views make lane-views LANE_VIEW_STAGE=3_place JOBS=8
   step top-synth make top-synth JOBS=4
   step top-early make top-early
 }

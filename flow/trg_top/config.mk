@@ -55,9 +55,25 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export PORT_REGISTER_ROWS = 4
+# Gather centre registers: every second row from the band's middle, one column of this width per lane
+export CENTRE_REGISTER_ROWS = 8
+export CENTRE_REGISTER_PITCH = 12
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/release_registers.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# GDS: the lane's own layout goes into the top's
+LANE_GDS ?= $(PROJECT_DIR)/build/trg_lane/results/asap7/trg_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,13 @@
+# Top timing repair after the clock tree
+
+# Read the constraints again against the built tree, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_tns
+report_worst_slack -max
+report_worst_slack -min
