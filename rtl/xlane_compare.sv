@@ -63,20 +63,20 @@ module xlane_compare
     logic [RECORD_BITS-1:0] head;
     logic                   kept_zero;
     logic                   kept_one;
+    logic                   next_alive_one;
+    logic                   next_alive_two;
+    logic                   pick_one;
+    logic                   pick_newest;
 
     assign newest = {record_tag[lane], record_slot[lane], record_preset[lane], record_link[lane], record_lane_ok[lane]};
     assign alive_zero = record_valid[lane] && lanes_enabled[lane];
 
-    // Pick the oldest waiting record, the new one from the centre register included
-    always_comb begin
-      if (alive_two) begin
-        head = age_two;
-      end else if (alive_one) begin
-        head = age_one;
-      end else begin
-        head = newest;
-      end
-    end
+    // Pick the oldest waiting record, the new one from the centre register included.
+    // The other two picks are registered beside the alive flags that they decode, which keeps
+    // the decode off the compare loop.
+    assign head = ({RECORD_BITS{alive_two}} & age_two)
+                  | ({RECORD_BITS{pick_one}} & age_one)
+                  | ({RECORD_BITS{pick_newest}} & newest);
 
     assign present[lane] = alive_zero || alive_one || alive_two;
     assign {head_tag[lane], head_slot[lane], head_preset[lane], head_link[lane], head_lane_ok[lane]} = head;
@@ -90,14 +90,14 @@ module xlane_compare
     assign behind_at_limit[lane] = (alive_two && alive_one && window_cycles <= 2'd2)
                                    || ((alive_two || alive_one) && alive_zero && window_cycles <= 2'd1);
 
+    assign next_alive_one = core_reset_n && lanes_enabled[lane] && kept_zero && window_cycles >= 2'd2;
+    assign next_alive_two = core_reset_n && lanes_enabled[lane] && kept_one && window_cycles >= 2'd3;
+
     always_ff @(posedge clk) begin
-      if (!core_reset_n || !lanes_enabled[lane]) begin
-        alive_one <= 1'b0;
-        alive_two <= 1'b0;
-      end else begin
-        alive_one <= kept_zero && window_cycles >= 2'd2;
-        alive_two <= kept_one && window_cycles >= 2'd3;
-      end
+      alive_one <= next_alive_one;
+      alive_two <= next_alive_two;
+      pick_one <= next_alive_one && !next_alive_two;
+      pick_newest <= !next_alive_one && !next_alive_two;
     end
 
     always_ff @(posedge clk) begin
