@@ -9,3 +9,5 @@ lane-route,trg_lane,bc2b42f,global route (detailed route still running at 21:15 
 top-place,trg_top,00a756e,detailed placement,-741.0,-549362.5,not read (ideal clock),not run,not run,107593,38049,die 716.40 x 189.27 um; channels 10.512 um; lane views from lane-route placement
 ci-check,both,00a756e,CI in a clean clone,,,,,,,,10 passed 0 failed in about 33 minutes
 top-place-2,trg_top,832e50d,detailed placement,-381.0,-54497.4,3.5 (ideal clock),not run,not run,107696,about 38000,lane views from a clock-only SDC; 173 failing endpoints: 153 global sequencer hold counters and 18 cross-lane compare
+top-place-3,trg_top,49b9ced,detailed placement,-75.1,-267.3,0 violations (ideal clock),not run,not run,not kept,not kept,table read ahead and centre registers placed at the centre; 13 failing endpoints all in the cross-lane compare
+top-place-4,trg_top,32f3949,detailed placement,-16.7,-69.1,0 violations (ideal clock),not run,not run,107513,37145,compare head picks registered; 8 failing endpoints from a centre register into the global sequencer's next arcs

@@ -80,3 +80,73 @@ them through arc evaluation and the consumption of held pulses cross up to
 300 um. Not yet done: pre-placing the centre registers at the centre, or a
 transport register from the spare latency cycles, and a registered
 difference matrix in the cross-lane compare.
+
+Third and fourth runs: the table read ahead, centre registers and head picks
+---------------------------------------------------------------------------
+
+The held-pulse counters of ``top-place-2`` sat about 280 um east of the
+global sequencer's state (median x 563 um against 283 um), next to the
+gather's centre registers, which the placer had pulled towards their lanes
+(median x 532 um, spread from 182 to 663 um). The worst path ran from the
+one-hot state through the 16-way table select, the arc evaluation and the
+take, and back out to the counters. Three changes went into the next run:
+
+- The current state's four arcs are registers, loaded from a table read
+  ahead for each arc's next state, so the select no longer precedes the
+  evaluation (RTL).
+- A placement hook puts each lane's 41 centre registers in the band's middle
+  at the die centre, one 12 um column per lane, before global placement
+  (flow).
+- The compare's head select was left as it was for this run.
+
+Run ``top-place-3`` (commit 49b9ced, four threads)::
+
+    tns max -267.33
+    wns max -75.05
+    setup violation count 13
+    u_xlane_compare.gen_lane[0].alive_one$_SDFF_PP0_/D  1187.80 1262.85  -75.05 (VIOLATED)
+    u_global_sequencer.gen_evaluate[3].word[4]$_SDFF_PN0_/D  1189.39 1176.68  12.71 (MET)
+
+All 13 failing endpoints were the compare's alive flags and its match and
+mismatch pulses. The path spent 390 ps on the alive flag, its decode into a
+three-way select, the fan-out to 34 record bits and the select itself,
+before the tag differences began. The one-hot picks of the age-one and the
+newest record are now registered beside the alive flags (commit 32f3949).
+
+Run ``top-place-4`` (commit 32f3949, four threads)::
+
+    tns max -69.09
+    wns max -16.65
+    setup violation count 8
+    hold violation count 0
+    Startpoint: gen_lane[0].u_lane_gather/flags[0]$_SDFF_PN0_
+    Endpoint: u_global_sequencer.gen_evaluate[0].word[12]$_SDFF_PN0_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst setup slack
+     - Total negative slack
+     - Failing endpoints
+     - Worst unit
+   * - ``top-place-2``
+     - -381.0 ps
+     - -54,497 ps
+     - 173
+     - global sequencer
+   * - ``top-place-3``
+     - -75.1 ps
+     - -267 ps
+     - 13
+     - cross-lane compare
+   * - ``top-place-4``
+     - -16.7 ps
+     - -69 ps
+     - 8
+     - global sequencer (from a centre register)
+
+The remaining paths run from a centre register through the arc evaluation
+and the take into the next arcs, almost all in cells. The top holds 37,137
+standard-cell instances after placement (5,318 um2) and the eight
+partitions. The clock is ideal at this stage, so hold was not judged.

@@ -18,8 +18,8 @@ the lane pins at the south to the port registers at the north (aligner,
 decoder, matcher, sequencer beside the table column, registers, capture).
 
 **Status: not signed off.** The lane is placed at 800 MHz with timing met.
-The top is placed with the eight lanes from the lane's abstract, but its
-timing at placement is not met (see the open items). Routing, the full
+The top is placed with the eight lanes from the lane's abstract, 16.7 ps
+short at placement, inside the -62 ps goal. Routing, the full
 sign-off run and the project's own sign-off scripts are open. Figures are
 from the commit named in each row's run, listed in
 [runs/runs.csv](runs/runs.csv), with a record of each deciding run in
@@ -32,14 +32,14 @@ from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `ci-check`, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `ci-check`, bench `test=latency` |
 | Core clock at SS | 1,250 ps | lane: worst setup slack +200 ps at placement | `lane-place` |
-| | | top: -381 ps at placement, all in the top's own logic (global sequencer held-pulse counters, cross-lane compare) | `top-place-2` |
+| | | top: -16.7 ps at placement (goal -62 ps), 8 endpoints in the global sequencer | `top-place-4` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% (cells, taps and macros over core) | `lane-place` |
 | Channels between partitions | at most 12 um | 10.512 um | `top-place` |
 | SLVT share | at most 25% of cells | 21.7% in the lane | `lane-place` |
 | Layers | lane M1 to M6, top M1 to M7, M8 and M9 power | lane held to M6 by the floorplan check; top set to M7 in its flow, not checked | `lane-place` |
 | Withdrawn shape | in no netlist | absent from the lane's and the top's netlists | `lane-place`, `top-place` |
-| Size | about 24,000 per lane, 16,000 in the top | 31,808 placed instances per lane at `PATTERN_SLOTS` = 2; 38,049 in the top (taps and placement buffers included) | `lane-place`, `top-place` |
+| Size | about 24,000 per lane, 16,000 in the top | 31,808 placed instances per lane at `PATTERN_SLOTS` = 2; 37,137 standard cells in the top (taps and placement buffers included) | `lane-place`, `top-place-4` |
 | Mutants | 85% of 30, 70% of 20 | passed: 29 of 30 and 19 of 20 in `mutants-final`, passed again in `ci-check` | `mutants-final`, `ci-check` |
 | Coverage | 90% of lines and branches | passed (not yet in CI) | `mutants-slots2` |
 | Port budgets, hold at FF, IR drop, DRC, LVS, scan shift, four-state reset | | not run yet | |
@@ -67,17 +67,11 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top's timing at placement misses the -62 ps goal: -381 ps in run
-  `top-place-2`, on 173 endpoints, 153 of them the held-pulse counters of
-  the global sequencer and 18 in the cross-lane compare (-139 ps). The paths
-  run from the lane gather's centre registers, which the placer scatters
-  along the band, through arc evaluation and the consumption of held pulses.
-  The fix belongs in the RTL or the placement of those registers (a
-  transport register from the spare latency cycles, or the centre registers
-  placed at the centre). The first run, `top-place`, also failed on the lane
-  boundary, because the lane's views carried its port budgets; the views
-  are now written from a clock-only SDC and that failure is gone.
-- The top's own logic is 38,049 placed instances against the 16,000
+- The top's timing at placement met the goal only after two RTL changes
+  and one placement change: the global table is read ahead, the cross-lane
+  compare's head picks are registered, and the gather's centre registers
+  are placed at the centre ([runs/top_place.rst](runs/top_place.rst)).
+- The top's own logic is 37,137 placed instances against the 16,000
   estimate, and the lane 31,808 against 24,000 at the smallest accepted slot
   count. The reasons are in [runs/pattern_slots.rst](runs/pattern_slots.rst).
 - Clock trees, routing, GDS, the hand-off views of the top, the full
