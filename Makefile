@@ -13,7 +13,8 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views top-synth top-place top-final top-early lane-image
+	lane-views top-synth top-place top-final top-early lane-image \
+	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival
 
 all: lane-place lane-views top-place
 
@@ -117,6 +118,59 @@ top-final: top-place
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \
 	signoff run signoff/trg_top.toml --early $$src
+
+# Own sign-off scripts on the final databases of both levels
+LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+NETLIST_LEVELS ?= trg_lane trg_top
+
+# Scan shift through every chain of the lane and the top
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) LEVELS="$(NETLIST_LEVELS)" \
+	  WORK=$(BUILD)/scan_shift JOBS=$(JOBS) bash scripts/scan_shift/scan_shift.sh
+
+# Four-state reset check of the lane and the top
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) LEVELS="$(NETLIST_LEVELS)" \
+	  WORK=$(BUILD)/xcheck bash scripts/xcheck/xcheck.sh
+
+# Floorplan, scan and Vt checks of both levels on their final databases
+LANE_PLACED_ODB ?= $(LANE_RESULTS)/3_place.odb
+LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+final-check:
+	status=0; \
+	CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$(LANE_PLACED_ODB) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$(LANE_FINAL_ODB) CHECK_STAGE=final FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_ODB=$(TOP_FINAL_ODB) CHECK_STAGE=final FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Withdrawn macro in every netlist, view and layout of both levels
+WITHDRAWN_FILES ?= $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v \
+	$(LANE_VIEWS)/trg_lane.lef $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib $(LANE_VIEWS)/trg_lane_typical.lib \
+	$(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+withdrawn-check:
+	tclsh flow/common/check_withdrawn.tcl $(WITHDRAWN_FILES)
+
+# Flat timing and port-register arrival across both levels
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+FLAT_PARASITICS ?= extracted
+FLAT_THREADS ?= 2
+FLAT_RUN = FLOW_HOME=$(FLOW_HOME) FLAT_THREADS=$(FLAT_THREADS) FLAT_PARASITICS=$(FLAT_PARASITICS) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
+
+flat-timing:
+	$(FLAT_RUN) FLAT_REPORTS=$(BUILD)/flat_timing tclsh scripts/flat_timing.tcl
+
+port-arrival:
+	$(FLAT_RUN) FLAT_REPORTS=$(BUILD)/port_arrival tclsh scripts/port_arrival.tcl
 
 ci:
 	bash scripts/ci.sh

@@ -215,10 +215,10 @@ dict for {master_name rule} $targets(macros) {
       [expr {$orientation eq [dict get $rule orientation]}]
     foreach edge [expr {[dict exists $rule flush] ? [dict get $rule flush] : {}}] {
       switch $edge {
-        west { set gap [expr {[$box xMin] - [$core xMin]}] }
-        east { set gap [expr {[$core xMax] - [$box xMax]}] }
-        south { set gap [expr {[$box yMin] - [$core yMin]}] }
-        north { set gap [expr {[$core yMax] - [$box yMax]}] }
+        west { set gap [expr {[$box xMin] - [$die xMin]}] }
+        east { set gap [expr {[$die xMax] - [$box xMax]}] }
+        south { set gap [expr {[$box yMin] - [$die yMin]}] }
+        north { set gap [expr {[$die yMax] - [$box yMax]}] }
       }
       report "[$inst getName] $edge gap (um)" [format %.3f [expr {$gap / $dbu}]] 0 [expr {$gap == 0}]
     }
@@ -229,7 +229,7 @@ dict for {master_name rule} $targets(macros) {
     set spacing [expr {round([dict get $rule spacing] * $dbu)}]
     set tops [lsort -integer -decreasing [lmap inst $placed {[$inst getBBox] yMax}]]
     set bottoms [lsort -integer -decreasing [lmap inst $placed {[$inst getBBox] yMin}]]
-    set edge_gap [expr {[$core yMax] - [lindex $tops 0]}]
+    set edge_gap [expr {[$die yMax] - [lindex $tops 0]}]
     report "$master_name column gap from the [dict get $rule column] edge (um)" [format %.3f [expr {$edge_gap / $dbu}]] 0 \
       [expr {$edge_gap == 0}]
     for {set index 1} {$index < [llength $placed]} {incr index} {
