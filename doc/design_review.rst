@@ -89,10 +89,12 @@ exists and passes. Open means that the run or script does not exist yet.
        reset is released at the start of an AXI period, one period after the
        divider runs. Both resets are asserted together at power-up for at
        least four cycles.
-     - ``test=reset_core`` and ``test=reset_axi``. The four-state reset
-       simulation is open, because Icarus 13 does not compile the lane front
-       end.
-     - Covered, simulation open
+     - ``test=reset_core`` and ``test=reset_axi``, and ``make xcheck``,
+       the four-state reset simulation of the gate-level netlists (Icarus 13
+       does not compile the lane's RTL). It passed on the routed lane of run
+       ``lane-final-1`` and on the placed top of run ``top-place-3``; the
+       final top netlist has not been simulated.
+     - Covered; final top open
    * - R7
      - During a core reset without a configuration write, the gates of the
        configuration and counter registers stay closed, and those registers
@@ -154,8 +156,10 @@ exists and passes. Open means that the run or script does not exist yet.
      - Every partition input has a minimum input delay of -50 ps, which puts
        the hold margin inside the partition. The top balances the partition
        register arrival to within 30 ps of its own mean at each corner.
-     - Flat timing at FF on all lane inputs, and the script that measures
-       port-register arrival across the levels. Neither has been run.
+     - ``make flat-timing`` (every lane input's hold at FF) and
+       ``make port-arrival``. Neither has run on routed databases of both
+       levels. The top's trunk and taps leave the outer partitions' registers
+       late in a trial at placement (run record *Top clock tree*).
      - Open
    * - R13
      - The 76 by 152 um outline was sized from the Liberty area of the macros

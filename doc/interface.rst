@@ -206,8 +206,17 @@ synchronous. ``axi_phase`` is high in the core cycle that ends at an AXI edge.
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 asynchronous inputs that pass a two-flop synchronizer clocked by ``core_clk``.
 Assert both together at power-up. Each reset must last at least four core
-cycles. The AXI reset is released at the start of an AXI period, after the
-divider has run for one full period.
+cycles. The design itself releases the AXI domain from reset at the start of
+an AXI period, after the divider has run for one full period, so the reset
+pins can be released at any edge.
+
+After reset the control outputs are known (0 or 1) even where no register
+was written: ``trig_out``, ``axi_phase``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` at the top, and
+``cfg_rsp_valid``, ``evt_flags``, ``evt_hits`` and ``os_valid`` at each lane.
+Data outputs (``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``, the lane's
+``cfg_rsp_error``, ``cfg_rsp_rdata`` and ``os_*`` fields, and ``scan_out`` in
+the functional mode) are defined only while their valid is high.
 
 .. list-table::
    :header-rows: 1

@@ -574,6 +574,21 @@ registers are clocked together, within 30 ps of the mean arrival in the top at
 each corner. The ``trigger_io`` registers sit at that mean arrival, which is
 what the trigger budgets count from.
 
+In the top, the tree builder puts the clock gates and the partitions on a
+tree apart from the registers and balances that tree by the gates' branches,
+so it is run without insertion delays and its result is reworked by script.
+Each clock gate is moved to a leaf of the register tree, and then to the tree
+buffer within 40 um whose arrival brings the gate's registers nearest the
+mean of the free-running registers. The trunk is a chain of buffers every
+60 um along the band's south rows, each way from the centre, fed from the
+``clk`` port. Each partition hangs on a tap buffer fed from the nearest trunk
+stage, and delay buffers are added ahead of the tap until the partition's
+registers reach the top's mean at the slow corner. The partition's insertion
+delay is taken midway between its earliest and latest register in its slow
+and fast views. A trunk stage can only add delay, so partitions whose trunk
+path is already later than the mean stay late; the run records give the
+figures.
+
 Clock gates (wrapper ``clock_gate``, an ICG cell with its test enable on
 ``scan_en``) cover the configuration, pattern, threshold, counter, deskew and
 global table register groups. Flops and clock buffers are LVT. Repair may use

@@ -11,3 +11,4 @@ ci-check,both,00a756e,CI in a clean clone,,,,,,,,10 passed 0 failed in about 33 
 top-place-2,trg_top,832e50d,detailed placement,-381.0,-54497.4,3.5 (ideal clock),not run,not run,107696,about 38000,lane views from a clock-only SDC; 173 failing endpoints: 153 global sequencer hold counters and 18 cross-lane compare
 top-place-3,trg_top,49b9ced,detailed placement,-75.1,-267.3,0 violations (ideal clock),not run,not run,not kept,not kept,table read ahead and centre registers placed at the centre; 13 failing endpoints all in the cross-lane compare
 top-place-4,trg_top,32f3949,detailed placement,-16.7,-69.1,0 violations (ideal clock),not run,not run,107513,37145,compare head picks registered; 8 failing endpoints from a centre register into the global sequencer's next arcs
+lane-final-1,trg_lane,4559a04,detailed route and extraction (final report stopped at PSM-0069),130.0 (global route),0,10.0 (after the tree),0,0 (router),7084,34671,table macros 2.16 um apart; 2197 hold buffers; south row's VSS rail unconnected so no GDS

@@ -38,6 +38,8 @@ export TOP_MARGIN_X = 1.728
 export TOP_MARGIN_Y = 1.08
 export FEED_ROWS_HEIGHT = 2.16
 export LANE_CHANNEL = 10
+# Partition pitch grid in database units (0.576 um, common to the M1 to M7 tracks)
+export PARTITION_GRID = 576
 export BAND_HEIGHT = 25
 export CENTRE_PIN_SPAN = 80
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
@@ -65,6 +67,18 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/release_registers.tcl
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leave out the insertion delays: the tree builder would pad the clock gates' branches with
+# delay buffers. The gates and partitions are hung on the register tree after it is built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
+# Partition trunk and taps: a buffer every 60 um along the band, and taps padded in steps of one
+# tap buffer (about 20 ps at the slow corner) until the partition's registers meet the top's mean
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_PITCH = 60
+export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STEP = 20
+export CLOCK_TAP_PASSES = 3
+# Clock gates take their feed from the register tree within this distance (um)
+export CLOCK_GATE_RADIUS = 40
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)

@@ -18,11 +18,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set track_grid 0.576
 set pitch [expr {ceil(($lane_width + $::env(LANE_CHANNEL)) / $track_grid - 1e-6) * $track_grid}]
 
-# Keep the core flush with the outer partitions, with feed rows below the row and the band above it
+# Keep the core flush with the outer partitions, with feed rows below the row and the band above it.
+# Round the core's width up to whole sites, because the floorplan would cut it down to them and
+# the partitions would no longer sit on the track grid.
 set row_height 0.27
+set site_width 0.054
 set core_x0 $::env(TOP_MARGIN_X)
 set core_y0 $::env(TOP_MARGIN_Y)
-set core_x1 [expr {$core_x0 + ($lanes - 1) * $pitch + $lane_width}]
+set core_x1 [expr {$core_x0 + ceil((($lanes - 1) * $pitch + $lane_width) / $site_width - 1e-6) * $site_width}]
 set core_rows [expr {ceil(($::env(FEED_ROWS_HEIGHT) + $lane_height + $::env(BAND_HEIGHT)) / $row_height - 1e-6)}]
 set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
 set die_x1 [expr {$core_x1 + $::env(TOP_MARGIN_X)}]

@@ -27,9 +27,8 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort -integer -index 0 $partitions]
 
-# Place lane 0 flush with the west core edge and the last lane flush with the east one
-set count [llength $partitions]
-set pitch [expr {([$core dx] - $lane_width) / ($count - 1)}]
+# Place lane 0 flush with the west core edge, then step the row on the track grid's pitch
+set pitch [expr {int(ceil(($lane_width + [ord::microns_to_dbu $::env(LANE_CHANNEL)]) / double($::env(PARTITION_GRID)) - 1e-6)) * $::env(PARTITION_GRID)}]
 set row_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(FEED_ROWS_HEIGHT)]}]
 foreach entry $partitions {
   lassign $entry lane inst

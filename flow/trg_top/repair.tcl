@@ -1,5 +1,7 @@
 # Top timing repair after the clock tree
 
+source $::env(TOP_FLOW_DIR)/clock_taps.tcl
+
 # Read the constraints again against the built tree, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)

@@ -1,0 +1,351 @@
+# Clock gate and partition taps
+
+# The tree builder puts the clock gates and the partitions on a tree of their
+# own, which reached them about 200 ps after the registers at the fast corner.
+# The gates are moved to the register tree's leaves. The partitions hang on a
+# trunk of their own along the band, each through a tap with delay buffers
+# that line its registers up with the top's mean arrival.
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Tell whether a net reaches the clock port through buffers and inverters only
+proc free_running {net} {
+  global free_nets
+  set name [$net getName]
+  if {[dict exists $free_nets $name]} {
+    return [dict get $free_nets $name]
+  }
+  set result 0
+  if {[llength [$net getBTerms]] > 0} {
+    set result 1
+  } else {
+    set driver [driver_of_net $net]
+    if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set result [free_running [$iterm getNet]]
+        }
+      }
+    }
+  }
+  dict set free_nets $name $result
+  return $result
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc arrival {pin_name min_max} {
+  return [get_property [get_pins $pin_name] arrival_${min_max}_rise]
+}
+
+# Registers on the free-running tree, with their clock pins
+set free_nets {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {[free_running [$clock getNet]]} {
+    lappend flops [list $inst {*}[location $clock]]
+  }
+}
+puts "clock_taps: [llength $flops] registers on the free-running tree"
+
+# Move each clock gate to the leaf net of its nearest free-running register
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lassign [location $pin] pin_x pin_y
+  set best -1
+  foreach entry $flops {
+    lassign $entry flop x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $pin disconnect
+  $pin connect $leaf
+  incr gates
+}
+puts "clock_taps: $gates clock gates moved to register leaves"
+
+# Registers behind a clock gate, through its branch's buffers
+proc gated_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/CLK"
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[gated_clock_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins min_max} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin $min_max]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Outputs of the free-running tree's buffers, with their slow arrival and place
+proc tree_feeds {} {
+  global block
+  set feeds {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[free_running [$output getNet]]} {
+      lappend feeds [list [$output getNet] [arrival "[$inst getName]/Y" max] {*}[location $output]]
+    }
+  }
+  return $feeds
+}
+
+# Feed each gate from a nearby tree buffer that brings its registers nearest the free-running mean
+estimate_parasitics -placement
+set free_mean [mean_arrival [lmap entry $flops {string cat [[lindex $entry 0] getName] /CLK}] max]
+set feeds [tree_feeds]
+set radius [expr {$::env(CLOCK_GATE_RADIUS) * $dbu}]
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set branch [expr {[mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max] - [arrival "[$inst getName]/CLK" max]}]
+  set wanted [expr {$free_mean - $branch}]
+  lassign [location $pin] pin_x pin_y
+  set best -1
+  foreach entry $feeds {
+    lassign $entry net feed_arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $radius} {
+      continue
+    }
+    set error [expr {abs($feed_arrival - $wanted)}]
+    if {$best < 0 || $error < $best} {
+      set best $error
+      set feed $net
+    }
+  }
+  if {$best >= 0} {
+    $pin disconnect
+    $pin connect $feed
+  }
+}
+estimate_parasitics -placement
+set gated {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gated [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max]
+  }
+}
+set gated [lsort -real $gated]
+puts [format "clock_taps: free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps" $free_mean [lindex $gated 0] [lindex $gated end]]
+
+# Mean register arrival at the slow and fast corners
+estimate_parasitics -placement
+set total_slow 0.0
+set total_fast 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set name "[$inst getName]/CLK"
+    set total_slow [expr {$total_slow + [arrival $name max]}]
+    set total_fast [expr {$total_fast + [arrival $name min]}]
+    incr count
+  }
+}
+set mean_slow [expr {$total_slow / $count}]
+set mean_fast [expr {$total_fast / $count}]
+puts [format "clock_taps: mean register arrival %.1f ps slow, %.1f ps fast, over %d registers" $mean_slow $mean_fast $count]
+
+# Partition insertion delay from its views, midway between its earliest and latest register
+proc view_insertion {corner} {
+  set view [open $::env(LANE_VIEWS)/trg_lane_${corner}.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> earliest latest]} {
+    utl::error FLW 931 "No clock tree path in the partition's $corner view"
+  }
+  return [list $earliest $latest [expr {($earliest + $latest) / 2.0}]]
+}
+lassign [view_insertion slow] lane_min lane_max lane_insertion
+lassign [view_insertion fast] lane_min_fast lane_max_fast lane_insertion_fast
+set target [expr {$mean_slow - $lane_insertion}]
+puts [format "clock_taps: partition insertion %.1f to %.1f ps, tap target %.1f ps at the partition pin" $lane_min $lane_max $target]
+
+# Place a buffer of the trunk or a tap and join its input and output nets
+proc add_clock_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# Partitions from west to east, and the trunk's row just north of them
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "trg_lane"} {
+    lappend lanes [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set lanes [lmap entry [lsort -integer -index 1 $lanes] {lindex $entry 0}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {[[[lindex $lanes 0] getBBox] yMax] + 2 * $row_height}]
+set core [$block getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set pitch [expr {round($::env(CLOCK_TRUNK_PITCH) * $dbu)}]
+
+# Build the trunk from the clock port at the centre, one chain of buffers to each end
+set port_net [[$block findBTerm clk] getNet]
+set root [add_clock_buffer clock_trunk_root $::env(CLOCK_TRUNK_CELL) $centre $trunk_y $port_net]
+set stages [list [list $centre [output_net $root]]]
+set far [expr {max($centre - [[[lindex $lanes 0] getBBox] xMin], [[[lindex $lanes end] getBBox] xMax] - $centre)}]
+foreach side {west east} sign {-1 1} {
+  set previous [output_net $root]
+  for {set index 1} {$index * $pitch < $far} {incr index} {
+    set x [expr {$centre + $sign * $index * $pitch}]
+    set stage [add_clock_buffer clock_trunk_${side}_$index $::env(CLOCK_TRUNK_CELL) $x $trunk_y $previous]
+    set previous [output_net $stage]
+    lappend stages [list $x $previous]
+  }
+}
+puts "clock_taps: trunk of [llength $stages] buffers at a pitch of $::env(CLOCK_TRUNK_PITCH) um"
+
+# Hang each partition on a tap buffer fed from the nearest trunk stage
+set taps {}
+foreach inst $lanes {
+  set pin [$inst findITerm clk]
+  lassign [location $pin] pin_x pin_y
+  set best -1
+  foreach stage $stages {
+    lassign $stage x net
+    if {$best < 0 || abs($x - $pin_x) < $best} {
+      set best [expr {abs($x - $pin_x)}]
+      set feed $net
+    }
+  }
+  set name "clock_tap_[lsearch $lanes $inst]"
+  set tap [add_clock_buffer $name $::env(CLOCK_TAP_CELL) $pin_x $trunk_y $feed]
+  $pin disconnect
+  $pin connect [output_net $tap]
+  lappend taps [list $inst $tap $feed 0]
+}
+
+# Add delay buffers ahead of each tap until its partition's registers meet the mean
+for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  set updated {}
+  foreach entry $taps {
+    lassign $entry inst tap feed delays
+    set measured [arrival "[$inst getName]/clk" max]
+    set short [expr {$target - $measured}]
+    set add [expr {int(floor($short / $::env(CLOCK_DELAY_STEP)))}]
+    if {$add > 0} {
+      set input [$tap findITerm A]
+      set net [$input getNet]
+      lassign [location $input] x y
+      for {set count 0} {$count < $add} {incr count} {
+        set delay [add_clock_buffer "[$tap getName]_delay_[expr {$delays + $count}]" $::env(CLOCK_TAP_CELL) $x $y $net]
+        set net [output_net $delay]
+      }
+      $input disconnect
+      $input connect $net
+      incr delays $add
+      incr changed
+    }
+    lappend updated [list $inst $tap $feed $delays]
+    puts [format "clock_taps: pass %d %s pin %.1f ps against %.1f, %d delay buffers added, %d in all" $pass [$inst getName] $measured $target [expr {max($add, 0)}] $delays]
+  }
+  set taps $updated
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Remove the clock buffers that are left without loads
+set removed 1
+set total_removed 0
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr total_removed $removed
+}
+puts "clock_taps: removed $total_removed clock buffers without loads"
+
+# Report where each partition's registers sit against the top's mean
+estimate_parasitics -placement
+foreach inst $lanes {
+  set pin "[$inst getName]/clk"
+  set slow [expr {[arrival $pin max] + $lane_insertion - $mean_slow}]
+  set fast [expr {[arrival $pin min] + $lane_insertion_fast - $mean_fast}]
+  puts [format "clock_taps: %s registers %+.1f ps slow, %+.1f ps fast from the top's mean" [$inst getName] $slow $fast]
+}

@@ -1,0 +1,64 @@
+Lane through routing
+====================
+
+The lane went from placement to routing twice in this work. Both runs use
+the netlist of the placed lane in ``lane_place.rst`` and eight threads.
+
+First trial: three pins the router could not reach
+--------------------------------------------------
+
+Run ``lane-route`` (commit bc2b42f) built the clock tree and routed
+globally with no overflow and +145 ps, but its detailed route stalled. After
+39 iterations three violations were left, all of the same kind::
+
+    violation type: Metal Spacing
+        srcs: net:table_read_data\[0\] inst:u_sequencer/g_table\[1\].u_table/u_macro
+        bbox = (63.2000, 138.2400) - (63.2240, 138.2880) on Layer M4
+
+Each sat at ``rd_out[0]`` of a table macro, the pin 48 nm above the macro's
+south edge, where the M4 blockage of the abutted macro below began. The
+run was stopped. The table column now keeps 2.16 um between macros (commit
+47bb2e5), and the floorplan check holds that spacing.
+
+Second run: routed clean, one rail unconnected
+----------------------------------------------
+
+Run ``lane-final-1`` (commit 4559a04, spacing in place) went through the
+clock tree, global and detailed routing, fill and extraction::
+
+    [INFO RSZ-0046] Found 724 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2197 hold buffers.
+    worst slack max 152.91
+    worst slack min 10.00
+    [INFO FLW-0009] Clock core_clk slack 130.005          (after global route)
+    [INFO DRT-0199]   Number of violations = 12464.       (first iteration)
+    [INFO DRT-0199]   Number of violations = 0.           (sixth iteration)
+    Took 4234 seconds: detailed_route ...
+
+Detailed routing took 71 minutes. Most of the 2,197 hold buffers sit on the
+SRAM inputs and the lane inputs, whose minimum input delay is -50 ps.
+Global routing found no overflow, with M2 at 47% and M3 at 46%.
+
+The final report then stopped::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (18.738um, -0.009um) - (79.920um, 0.009um), layer: M1.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The VSS rail of the south row lies on the die edge, because the core fills
+the die. Its vias to the M5 straps would have crossed the edge and were not
+made, so every cell in that row had no ground. No GDS was written. The
+routed database, its SPEF and the timing views written from it were kept
+for the top's clock work (views ``views_r1``). The clock insertion read
+from those views is 186 to 236 ps at SS and 113 to 146 ps at FF (earliest
+to latest register, rising edge).
+
+A post-floorplan hook now removes the row on the south edge before taps
+and the grid are made (commit c8526ac). The outline and the macros are
+unchanged, and the core loses 22 um2. Moving the core up by one row
+instead was tried and dropped: the placer refuses a macro outside the
+core, and the capture macro then leaves the M4 track grid.
+
+Not run on ``lane-final-1``: the sign-off command, and the project's own
+checks other than the floorplan check (it passed: 55.5% utilization after
+routing, not judged, SLVT 20.0%, four chains of 652 or 653 flops), the scan
+shift and the four-state simulation, which passed on its netlist.

@@ -1,0 +1,83 @@
+Top clock tree
+==============
+
+These runs built the top's clock tree on the placement of ``top-place-4``
+(commit 32f3949) in scratch sessions, with the routed lane's views of run
+``lane-final-1``, and read the result before repair at both corners in one
+session. None of them went on to routing.
+
+Stock tree
+----------
+
+With the flow's own settings, the tree builder listed the eight partitions
+and all 73 clock gates as macro sinks and built them a tree apart from the
+5,177 free-running registers::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 81 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 5177 sinks.
+
+It then balanced that tree against the gates' branches by strings of delay
+buffers, 22 of them ahead of the AXI clock gate alone, and the AXI
+registers were clocked 870 ps after the clock port at FF while the
+free-running registers were clocked at 290 ps::
+
+    u_axi_slave.request_wdata[18]$_DFFE_PP_/SI   -559.67 slack (VIOLATED)   hold, FF
+    [INFO RSZ-0046] Found 3993 endpoints with hold violations.
+
+Hold repair in that run had added 1,638 buffers and still read -545.6 ps
+when it was stopped. Two variants were read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Worst hold at FF before repair
+     - What it showed
+   * - stock
+     - -559.7 ps
+     - delay strings ahead of the gates
+   * - ``-balance_levels``
+     - -559.7 ps
+     - no change
+   * - partitions' clock pins cut before the tree
+     - -439.9 ps
+     - the gates alone still drew delay strings
+   * - ``-no_insertion_delay``
+     - -221.6 ps
+     - no delay strings; the gates' tree reaches them 382 ps after the port at FF, against 208 ps for the registers
+
+Rework by script
+----------------
+
+The tree is now built with ``-no_insertion_delay``, and a hook reworks it
+before repair: each gate moves to a register leaf and then to the tree
+buffer within 40 um that brings its registers nearest the free-running
+mean, the gates' own tree is removed, and the partitions hang on a trunk of
+their own with taps and delay buffers. Two trunks were tried::
+
+    BUFx12, a stage every 90 um
+    clock_taps: gen_lane\[0\].u_lane registers +94.1 ps slow, +70.1 ps fast from the top's mean
+    clock_taps: gen_lane\[3\].u_lane registers +1.3 ps slow, +12.9 ps fast from the top's mean
+
+    BUFx16f, a stage every 60 um
+    clock_taps: gen_lane\[0\].u_lane registers +80.2 ps slow, +64.7 ps fast from the top's mean
+    clock_taps: gen_lane\[1\].u_lane registers +48.2 ps slow, +44.6 ps fast from the top's mean
+    clock_taps: gen_lane\[2\].u_lane registers +2.8 ps slow, +16.6 ps fast from the top's mean
+    clock_taps: gen_lane\[5\].u_lane registers +26.8 ps slow, +28.7 ps fast from the top's mean
+    clock_taps: gen_lane\[7\].u_lane registers +77.2 ps slow, +62.5 ps fast from the top's mean
+
+The second trunk is the one in the flow. The middle four partitions meet
+the 30 ps target; lanes 0, 1, 6 and 7 are 46 to 80 ps late, because the
+trunk from the port already arrives after the target (207 ps at SS) at
+their taps, and taps can only add delay. The top's own registers have a
+mean arrival of 418 ps at SS and 224 ps at FF, which sets that target. The
+remaining fixes are a faster trunk (a root at the port, wider wire) or a
+shorter register tree.
+
+The worst hold path left before repair (-240 ps at FF) runs into the AXI
+registers, and its clock path shows SS delays up to the AXI clock gate in
+the FF analysis (43 ps for ``clkbuf_0_clk`` against 19 ps on the launch
+side). That is the generated clock taking the slow corner's latency when
+both corners are loaded in one session. Sign-off times one corner per
+session and does not see it, so the flow's hold repair there is
+pessimistic and adds buffers that sign-off does not need.
