@@ -14,7 +14,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
 	lane-views top-synth top-place top-final top-early lane-image \
-	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival
+	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
 
@@ -171,6 +171,10 @@ flat-timing:
 
 port-arrival:
 	$(FLAT_RUN) FLAT_REPORTS=$(BUILD)/port_arrival tclsh scripts/port_arrival.tcl
+
+# Both levels from a clean checkout to GDS, the sign-off command and the own checks (outside CI)
+signoff:
+	JOBS=$(JOBS) bash scripts/signoff.sh
 
 ci:
 	bash scripts/ci.sh

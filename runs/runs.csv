@@ -12,3 +12,6 @@ top-place-2,trg_top,832e50d,detailed placement,-381.0,-54497.4,3.5 (ideal clock)
 top-place-3,trg_top,49b9ced,detailed placement,-75.1,-267.3,0 violations (ideal clock),not run,not run,not kept,not kept,table read ahead and centre registers placed at the centre; 13 failing endpoints all in the cross-lane compare
 top-place-4,trg_top,32f3949,detailed placement,-16.7,-69.1,0 violations (ideal clock),not run,not run,107513,37145,compare head picks registered; 8 failing endpoints from a centre register into the global sequencer's next arcs
 lane-final-1,trg_lane,4559a04,detailed route and extraction (final report stopped at PSM-0069),130.0 (global route),0,10.0 (after the tree),0,0 (router),7084,34671,table macros 2.16 um apart; 2197 hold buffers; south row's VSS rail unconnected so no GDS
+top-place-5,trg_top,74e5025,detailed placement,-19.5,-148.8,not judged (ideal clock),not run,not run,107490,36974,partition row on the 0.576 um grid; views of lane-final-1
+mutants-32f3949,trg_top,32f3949,bench mutants,,,,,,,,28 of 30 and 19 of 20 caught; passed; new survivor is the hold counter of a hit tied to 0 at two slots
+top-final-1,trg_top,74e5025,clock tree and repair (global route stopped at DRT-0073),0.8 (after the tree),0,10.0 (after the tree),not run,not run,,38109,trunk and taps; lanes 0 1 6 7 46 to 85 ps late; 6022 hold buffers; lane pins inside the routed lane abstract obstruction

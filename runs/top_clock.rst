@@ -81,3 +81,38 @@ side). That is the generated clock taking the slow corner's latency when
 both corners are loaded in one session. Sign-off times one corner per
 session and does not see it, so the flow's hold repair there is
 pessimistic and adds buffers that sign-off does not need.
+
+The tree in the flow, and the stop at global routing
+----------------------------------------------------
+
+Run ``top-final-1`` (commit 74e5025 with the hook's variables made global,
+four threads, the views of the routed lane ``lane-final-1``) took the
+placement of ``top-place-5`` through the tree and repair::
+
+    clock_taps: mean register arrival 413.4 ps slow, 217.0 ps fast, over 7224 registers
+    clock_taps: gen_lane\[0\].u_lane registers +85.1 ps slow, +71.4 ps fast from the top's mean
+    clock_taps: gen_lane\[3\].u_lane registers -8.0 ps slow, +11.0 ps fast from the top's mean
+    clock_taps: gen_lane\[7\].u_lane registers +82.2 ps slow, +69.3 ps fast from the top's mean
+    [INFO RSZ-0094] Found 151 endpoints with setup violations.
+    [INFO RSZ-0046] Found 3679 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6022 hold buffers.
+    worst slack max 0.80
+    worst slack min 10.00
+
+Lanes 2 to 5 are within 22 ps of the top's mean at both corners, lanes 1 and
+6 about 50 ps late and lanes 0 and 7 70 to 85 ps late. Many of the 6,022
+hold buffers answer the two-corner error on the AXI clock described above,
+so the count is larger than sign-off needs.
+
+Global routing then stopped before it began::
+
+    [ERROR DRT-0073] No access point for gen_lane\[0\].u_lane/cfg_req_addr[0] (trg_lane).
+
+The routed lane's abstract obstructs M1 to M6 from -0.022 to 159.863 um,
+past the outline (0 to 159.84 um), because the lane's north row puts its
+VSS rail on the die edge, and the rail's vias and strap ends on M3 and M5
+reach past the outline. The lane's north pins are on M5 at that edge and
+lie wholly inside the obstruction. The placed lane's abstract, which the
+top placements used, had no such shapes. The lane floorplan hook now drops
+the north edge's row as well as the south one; that flow has not been run
+yet.

@@ -150,3 +150,18 @@ The remaining paths run from a centre register through the arc evaluation
 and the take into the next arcs, almost all in cells. The top holds 37,137
 standard-cell instances after placement (5,318 um2) and the eight
 partitions. The clock is ideal at this stage, so hold was not judged.
+
+Fifth run: the partition row on the track grid
+----------------------------------------------
+
+The final layout check found the partitions 6 to 24 nm off the top's lane
+pins in ``top-place-4``: the floorplan had cut the core down to whole sites
+(712.908 um) and the row was spread over the cut core, at a pitch of
+90.426 um. The core is now rounded up to whole sites and the row steps at
+90.432 um from the west core edge (commit 74e5025). Run ``top-place-5``
+(that commit, four threads, the views of the routed lane ``lane-final-1``)::
+
+    die_area: 8 partitions of 79.920 x 159.840 um at a pitch of 90.432 um (channel 10.512 um)
+    tns max -148.78
+    wns max -19.47
+    setup violation count 16

@@ -23,17 +23,12 @@ step() {
   fi
 }
 
-# Fail a sign-off run unless its verdict is PASS, PARTIAL or OPEN
-signoff_step() {
-  "$@" || return 1
-}
-
 # Function: model, cases and the bench at both levels
 function_steps() {
   step model-self-test python3 -m unittest discover -s model
   step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
   step lane-function signoff run signoff/trg_lane.toml --only lock,design,bench
-  step top-function signoff run signoff/trg_top.toml --only lock,design,bench,mutants
+  step top-function signoff run signoff/trg_top.toml --only lock,design,bench,mutants,coverage
 }
 
 # Flow: the lane through placement with its checks, then the top's netlist

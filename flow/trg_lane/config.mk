@@ -42,7 +42,7 @@ export TIMING_SDC = $(SDC_FILE)
 export DIE_AREA = 0 0 79.92 159.84
 export CORE_AREA = 0 0 79.92 159.84
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
-# Drop the south edge's row, then swap every DFFHQN or DFFLQN for the LVT SDFH or SDFL of its drive, SE on port scan_en
+# Drop the rows on the die's south and north edges, then swap every DFFHQN or DFFLQN for the LVT SDFH or SDFL of its drive, SE on port scan_en
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

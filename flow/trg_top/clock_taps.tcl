@@ -6,7 +6,9 @@
 # trunk of their own along the band, each through a tap with delay buffers
 # that line its registers up with the top's mean arrival.
 
-set block [ord::get_db_block]
+# The flow sources this inside a procedure, so what the procedures share lives in the global namespace
+set ::block [ord::get_db_block]
+set block $::block
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -63,7 +65,7 @@ proc arrival {pin_name min_max} {
 }
 
 # Registers on the free-running tree, with their clock pins
-set free_nets {}
+set ::free_nets {}
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} {
