@@ -14,10 +14,12 @@ Hand-off views
 --------------
 
 The lane abstract is the only hand-off view built so far. ``make lane-views``
-writes it from the placed lane into ``build/trg_lane/views``, and the flow of
-the top reads it from there. Everything is built under ``build/``, which is a
-link from the checkout to a build area outside it. The GDS, the routed views
-and the hand-off views of ``trg_top`` are not built yet.
+writes it from the routed lane, with its extracted parasitics, into
+``build/trg_lane/views``, one corner per session, and the flow of the top
+reads it from there. Everything is built under ``build/``, which is a link
+from the checkout to a build area outside it. The routed lane's abstract
+still obstructs the lane's north pins (see the open items of the README), and
+the GDS and the hand-off views of ``trg_top`` are not built yet.
 
 .. list-table::
    :header-rows: 1

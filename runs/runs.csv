@@ -15,3 +15,5 @@ lane-final-1,trg_lane,4559a04,detailed route and extraction (final report stoppe
 top-place-5,trg_top,74e5025,detailed placement,-19.5,-148.8,not judged (ideal clock),not run,not run,107490,36974,partition row on the 0.576 um grid; views of lane-final-1
 mutants-32f3949,trg_top,32f3949,bench mutants,,,,,,,,28 of 30 and 19 of 20 caught; passed; new survivor is the hold counter of a hit tied to 0 at two slots
 top-final-1,trg_top,74e5025,clock tree and repair (global route stopped at DRT-0073),0.8 (after the tree),0,10.0 (after the tree),not run,not run,,38109,trunk and taps; lanes 0 1 6 7 46 to 85 ps late; 6022 hold buffers; lane pins inside the routed lane abstract obstruction
+coverage-32f3949,trg_top,32f3949,bench coverage,,,,,,,,lines 99.1% (1404 of 1417) and branches 98.9% (438 of 443); passed
+top-cts-scan,trg_top,198bef6,scan shift and four-state reset on the netlist of top-final-1 after the tree,,,,,,,,36 chains traced and shifted with 0 mismatches (top chains 1805 to 1808 flops); lane netlist of lane-final-1
