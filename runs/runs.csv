@@ -17,3 +17,4 @@ mutants-32f3949,trg_top,32f3949,bench mutants,,,,,,,,28 of 30 and 19 of 20 caugh
 top-final-1,trg_top,74e5025,clock tree and repair (global route stopped at DRT-0073),0.8 (after the tree),0,10.0 (after the tree),not run,not run,,38109,trunk and taps; lanes 0 1 6 7 46 to 85 ps late; 6022 hold buffers; lane pins inside the routed lane abstract obstruction
 coverage-32f3949,trg_top,32f3949,bench coverage,,,,,,,,lines 99.1% (1404 of 1417) and branches 98.9% (438 of 443); passed
 top-cts-scan,trg_top,198bef6,scan shift and four-state reset on the netlist of top-final-1 after the tree,,,,,,,,36 chains traced and shifted with 0 mismatches (top chains 1805 to 1808 flops); lane netlist of lane-final-1
+port-arrival-dev,both,d8c10ee,port-register arrival in development mode (estimated parasitics) on top-final-1 and lane-final-1,,,,,,,,lanes +35 to +170 ps at SS and up to +123 ps at FF; top port registers -66 to +63 ps; not a sign-off result

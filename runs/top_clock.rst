@@ -116,3 +116,21 @@ lie wholly inside the obstruction. The placed lane's abstract, which the
 top placements used, had no such shapes. The lane floorplan hook now drops
 the north edge's row as well as the south one; that flow has not been run
 yet.
+
+Port registers across the levels, development run
+-------------------------------------------------
+
+``make port-arrival`` ran in its development mode on the top after its tree
+(run ``top-final-1``) and the routed lane of ``lane-final-1``, with
+parasitics estimated from placement at both levels, so its figures are not
+a sign-off result. Latest register against the top's mean, slow then fast::
+
+    gen_lane[0].u_lane outputs  +169.6 ps   +123.1 ps
+    gen_lane[3].u_lane outputs   +37.3 ps
+    gen_lane[7].u_lane outputs  +164.5 ps
+    top from lanes               -66.2 ps    -49.4 ps
+    FAIL: development run on estimated parasitics, not a sign-off result (14 failures in 288.3 s)
+
+It agrees in kind with the flow's own figures: the outer lanes late, the
+middle ones nearest the mean. It also shows the top's own port registers
+spread over 105 ps at SS, which the top's register tree leaves unbalanced.
