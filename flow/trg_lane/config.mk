@@ -64,4 +64,5 @@ export PRE_CTS_TCL = $(LANE_FLOW)/clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 20 ps: run lane-final-2 repaired to 10 ps in the flow and missed by 0.3 ps at sign-off
+export HOLD_SLACK_MARGIN = 20
