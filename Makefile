@@ -79,6 +79,7 @@ lane-early:
 # cells in the lane's own constraints would be counted into the boundary arcs.
 # A routed lane's views read its extracted parasitics. Each corner's library
 # gets a name of its own, so that a session with several corners keeps them all.
+# The hand-off set also takes the stage's netlist, SDC, SPEF and GDS where the stage has them.
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(BUILD)/trg_lane/views
 lane-views:
@@ -97,6 +98,10 @@ lane-views:
 	sed 's/^library *( *trg_lane *)/library (trg_lane_typical)/' $(LANE_RESULTS)/trg_lane_TC.lib > $(LANE_VIEWS)/trg_lane_typical.lib
 	for corner in slow fast typical; do \
 	  grep -q "^library (trg_lane_$$corner)" $(LANE_VIEWS)/trg_lane_$$corner.lib || exit 1; \
+	done
+	for kind in v sdc spef gds; do \
+	  rm -f $(LANE_VIEWS)/trg_lane.$$kind; \
+	  if test -f $(LANE_RESULTS)/$(LANE_VIEW_STAGE).$$kind; then cp $(LANE_RESULTS)/$(LANE_VIEW_STAGE).$$kind $(LANE_VIEWS)/trg_lane.$$kind; fi; \
 	done
 
 # Top through placement, with the eight lanes from their abstract

@@ -62,3 +62,28 @@ Not run on ``lane-final-1``: the sign-off command, and the project's own
 checks other than the floorplan check (it passed: 55.5% utilization after
 routing, not judged, SLVT 20.0%, four chains of 652 or 653 flops), the scan
 shift and the four-state simulation, which passed on its netlist.
+
+Third run: GDS, and a sign-off run cut short
+--------------------------------------------
+
+Run ``lane-final-2`` (commit c8526ac, the south row dropped, eight threads)
+routed with 0 violations (detailed routing 4,060 s), and wrote the GDS. The
+flow's final report read setup +151.4 ps and hold -2.2 ps at its two
+corners, a clock skew of 172 ps, 34,658 standard cells, 55% utilization
+(53.4% placed), and a worst VSS drop of 52 mV in the flow's own analysis.
+
+The sign-off command (``signoff run signoff/trg_lane.toml -j 8 --record``)
+on that database passed lock, placement, grid, size, structure, design,
+equiv, parasitics, electrical, corners, macros, lvs, crossings,
+exceptions, constrained, clocks, sdc, coverage, bench, routing and power.
+It failed slack on hold at FF in both modes by 0.3 ps, one endpoint::
+
+    request_data[1] -> u_sequencer/g_table[0] wd_in[33]    hold -0.3 ps (func and shift, FF)
+
+The machine stopped while ir, drc, gatesim, rtl, mutants, levels, goals,
+faults and record were still running, so those have no result for this
+run. The lane's hold repair target is now 20 ps (commit 341531f), since a
+repair to 10 ps in the flow left 0.3 ps missing at sign-off, and flat
+timing inside the top is 4 to 6 ps worse than the block alone. The north
+edge's row also still carried its rail on the die edge in this run, which
+is what stopped the top's routing (*Top clock tree*).

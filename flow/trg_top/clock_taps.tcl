@@ -286,6 +286,61 @@ foreach inst $lanes {
   lappend taps [list $inst $tap $feed 0]
 }
 
+# The trunk reaches the outer partitions' taps later than the target that the
+# top's mean sets, and taps can only add delay. Where it does, delay the top's
+# own register tree at its root, a buffer at a time, until the target lies
+# CLOCK_TAP_LEAD ps before the latest partition's arrival without delay buffers.
+proc register_mean {} {
+  global block
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      set total [expr {$total + [arrival "[$inst getName]/CLK" max]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+estimate_parasitics -placement
+set latest -1e9
+foreach entry $taps {
+  set latest [expr {max($latest, [arrival "[[lindex $entry 0] getName]/clk" max])}]
+}
+set wanted [expr {$latest - $::env(CLOCK_TAP_LEAD)}]
+set root_delays 0
+while {$target < $wanted && $root_delays < $::env(CLOCK_ROOT_MAX_DELAYS)} {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] ne $root} {
+      lappend loads $iterm
+    }
+  }
+  lassign [location [lindex $loads 0]] x y
+  set delay [add_clock_buffer "clock_register_root_delay_$root_delays" $::env(CLOCK_TAP_CELL) $x $y $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [output_net $delay]
+  }
+  incr root_delays
+  estimate_parasitics -placement
+  set target [expr {[register_mean] - $lane_insertion}]
+}
+if {$target < $wanted} {
+  utl::error FLW 932 [format "Register tree root delayed by %d buffers and the tap target %.1f ps is still before %.1f ps" $root_delays $target $wanted]
+}
+set mean_slow [register_mean]
+set total_fast 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set total_fast [expr {$total_fast + [arrival "[$inst getName]/CLK" min]}]
+    incr count
+  }
+}
+set mean_fast [expr {$total_fast / $count}]
+puts [format "clock_taps: latest partition pin %.1f ps without delays; register tree root delayed by %d buffers; mean register arrival %.1f ps slow, %.1f ps fast; tap target %.1f ps" $latest $root_delays $mean_slow $mean_fast $target]
+
 # Add delay buffers ahead of each tap until its partition's registers meet the mean
 for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   estimate_parasitics -placement
@@ -294,8 +349,10 @@ for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   foreach entry $taps {
     lassign $entry inst tap feed delays
     set measured [arrival "[$inst getName]/clk" max]
+    # One buffer a pass, while the pin is more than half a buffer's delay early:
+    # a buffer's delay grows with the wire it drives, so the count is not known ahead
     set short [expr {$target - $measured}]
-    set add [expr {int(floor($short / $::env(CLOCK_DELAY_STEP)))}]
+    set add [expr {$short > $::env(CLOCK_DELAY_STEP) / 2.0 ? 1 : 0}]
     if {$add > 0} {
       set input [$tap findITerm A]
       set net [$input getNet]

@@ -70,13 +70,18 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Leave out the insertion delays: the tree builder would pad the clock gates' branches with
 # delay buffers. The gates and partitions are hung on the register tree after it is built.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
-# Partition trunk and taps: a buffer every 60 um along the band, and taps padded in steps of one
-# tap buffer (about 20 ps at the slow corner) until the partition's registers meet the top's mean
+# Partition trunk and taps: a buffer every 60 um along the band, and taps padded one tap buffer
+# a pass (25 to 35 ps each at the slow corner, read in the scratch run top-dev-cts) while the
+# partition's pin is more than half a step before the target
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_PITCH = 60
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
-export CLOCK_DELAY_STEP = 20
-export CLOCK_TAP_PASSES = 3
+export CLOCK_DELAY_STEP = 30
+export CLOCK_TAP_PASSES = 12
+# Where the trunk reaches the outer partitions after the tap target, the top's register tree
+# is delayed at its root until the target lies this many ps before the latest partition (at most so many buffers)
+export CLOCK_TAP_LEAD = 15
+export CLOCK_ROOT_MAX_DELAYS = 10
 # Clock gates take their feed from the register tree within this distance (um)
 export CLOCK_GATE_RADIUS = 40
 export MIN_CLK_ROUTING_LAYER = M4
