@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views top-synth top-place top-final top-early lane-image \
+	lane-views top-synth top-place top-final top-hold top-early lane-image \
 	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -118,7 +118,16 @@ top-place: top-synth
 
 # Top through the clock tree, routing and GDS, with the routed lane's views and layout
 top-final: top-place
+	$(TOP_FLOW) cts
+	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
 	$(TOP_FLOW) finish
+
+# Hold repair of the top after its tree, with the fast corner alone loaded; it rewrites 4_cts.odb
+top-hold:
+	rm -f $(TOP_RESULTS)/4_2_hold_fast.done
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=BC
+	grep -q '^hold_fast: after repair' $(BUILD)/trg_top/logs/asap7/trg_top/base/4_2_hold_fast.log
+	touch $(TOP_RESULTS)/4_2_hold_fast.done
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \

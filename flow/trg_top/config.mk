@@ -88,7 +88,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# The flow's sessions load both corners, and the generated AXI clock then takes the slow
+# corner's latency in the fast analysis too. Hold is repaired by hold_fast.tcl in a session of
+# the fast corner alone, to HOLD_FAST_MARGIN; the margin below keeps the flow's own repair after
+# global routing from acting on those false misses.
+export HOLD_SLACK_MARGIN = -1000
+export HOLD_FAST_MARGIN = 20
 
 # GDS: the lane's own layout goes into the top's
 LANE_GDS ?= $(PROJECT_DIR)/build/trg_lane/results/asap7/trg_lane/base/6_final.gds

@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup only: hold is repaired at the fast corner alone by hold_fast.tcl
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 report_tns
