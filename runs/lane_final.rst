@@ -87,3 +87,35 @@ repair to 10 ps in the flow left 0.3 ps missing at sign-off, and flat
 timing inside the top is 4 to 6 ps worse than the block alone. The north
 edge's row also still carried its rail on the die edge in this run, which
 is what stopped the top's routing (*Top clock tree*).
+
+Fourth run: both edge rows dropped, hold to 20 ps
+-------------------------------------------------
+
+Run ``lane-final-3`` (commit 341531f: the north and south edge rows dropped
+and the hold repair target at 20 ps, eight threads, 6,349 s in all) went
+from synthesis to GDS::
+
+    [INFO RSZ-0046] Found 2392 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4101 hold buffers.
+    worst slack max 124.31
+    worst slack min 20.01
+    [INFO FLW-0009] Clock core_clk slack 113.165          (after global route)
+    Total          1349240        360678           26.73%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 12644.       (first iteration)
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 4383 seconds: detailed_route ...
+    worst slack max 115.00                                (final, both corners)
+    "finish__timing__hold__tns": 0,
+     171.23 setup skew
+    "finish__design__instance__count__stdcell": 36550,
+    "finish__design__instance__utilization": 0.565585,
+    Worstcase IR drop: 9.19e-03 V                          (VDD, flow's own analysis)
+    Worstcase IR drop: 1.00e-02 V                          (VSS)
+
+The hold target of 20 ps took 4,101 buffers, against 2,197 at 10 ps, and
+the utilization after routing is 56.6% (placed 53.4%). Global routing had
+no overflow, with M2 at 47.5% and M3 at 46.2%. The abstract written from
+this database (``make lane-views``) keeps its obstructions inside the
+outline (0 to 79.92 um by 0 to 159.84 um), so the lane's north pins are
+free again. Its clock insertion is 190.7 to 241.2 ps at SS and 116.0 to
+148.8 ps at FF (earliest to latest register, rising edge).

@@ -18,3 +18,5 @@ top-final-1,trg_top,74e5025,clock tree and repair (global route stopped at DRT-0
 coverage-32f3949,trg_top,32f3949,bench coverage,,,,,,,,lines 99.1% (1404 of 1417) and branches 98.9% (438 of 443); passed
 top-cts-scan,trg_top,198bef6,scan shift and four-state reset on the netlist of top-final-1 after the tree,,,,,,,,36 chains traced and shifted with 0 mismatches (top chains 1805 to 1808 flops); lane netlist of lane-final-1
 port-arrival-dev,both,d8c10ee,port-register arrival in development mode (estimated parasitics) on top-final-1 and lane-final-1,,,,,,,,lanes +35 to +170 ps at SS and up to +123 ps at FF; top port registers -66 to +63 ps; not a sign-off result
+lane-final-2,trg_lane,c8526ac,GDS and sign-off (cut short by the machine's stop),151.4 (flow final),0,-2.2 (flow final); -0.3 at sign-off (FF; func and shift),0,0 (router),,34658,south row dropped; sign-off failed slack on one hold endpoint; ir drc gatesim rtl mutants levels goals faults record had not finished
+lane-final-3,trg_lane,341531f,GDS,115.0 (flow final),0,0 (flow final tns),0,0 (router),12196,36555,north and south rows dropped; hold target 20 ps (4101 buffers); utilization 56.6%; flow IR VDD 9.2 mV VSS 10.0 mV

@@ -9,14 +9,14 @@ lanes, and raises `trig_out` to the timebase. It is built in ASAP7 with
 OpenROAD-flow-scripts at two levels: the lane partition `trg_lane` (five SRAM
 macros, hardened once and placed eight times) and the top `trg_top`.
 
-![Placed trg_lane](doc/lane_layout.jpg)
+![Routed trg_lane](doc/lane_layout.jpg)
 
-The picture is `trg_lane` after detailed placement (run `lane-route`,
-commit bc2b42f, drawn by `make lane-image`), 79.92 by 159.84 um: the capture macro on the west edge,
-the four table macros on the east edge, and the cells coloured by unit from
-the lane pins at the south to the port registers at the north (aligner,
-decoder, matcher, sequencer beside the table column, registers, capture).
-The table macros now stand 2.16 um apart; the picture predates that.
+The picture is the routed `trg_lane` of run `lane-final-3` (commit
+341531f, drawn by `make lane-image`), 79.92 by 159.84 um: the capture macro
+on the west edge, the four table macros on the east edge, and the cells
+coloured by unit from the lane pins at the south to the port registers at
+the north (aligner, decoder, matcher, sequencer beside the table column,
+registers, capture).
 
 **Status: not signed off.** The RTL is complete and passes its testbench,
 mutants and coverage. Both levels meet placed timing at 800 MHz. The lane
