@@ -134,3 +134,52 @@ a sign-off result. Latest register against the top's mean, slow then fast::
 It agrees in kind with the flow's own figures: the outer lanes late, the
 middle ones nearest the mean. It also shows the top's own port registers
 spread over 105 ps at SS, which the top's register tree leaves unbalanced.
+
+Register tree delayed at its root
+---------------------------------
+
+Taps can only add delay, so the outer partitions could not come earlier.
+The hook now delays the top's own register tree at its root, a buffer at a
+time, until the tap target is no earlier than the latest partition's pin,
+and then pads every other tap one buffer a pass. A scratch run
+(``top-dev-cts``, commit 4de5eb6, the placement of a scratch top with the
+lane's placed views and the tree with its post-tree views) showed the first
+padding rule overshooting, since a delay buffer gave 25 to 35 ps rather than
+the 20 ps assumed::
+
+    padded by count:    gen_lane[7] +62.3 ps slow, +54.9 ps fast
+    one buffer a pass:  all lanes -13.7 to +11.3 ps slow, +7.7 to +28.3 ps fast
+
+Run ``top-final-2`` (commit 6eb36eb, views of ``lane-final-3``) delayed the
+register root by three buffers and brought every lane within 28.3 ps of the
+mean at SS, but the fast corner read +12.3 to +44.3 ps: the lanes sit 16 to
+28 ps later against the mean at FF than at SS, since the lane's own tree
+scales less between the corners than the top's. Moving the target after
+the latest lane (``top-final-3``, a fourth root buffer) changed nothing,
+because every tap is padded to the target anyway::
+
+    top-final-2  gen_lane[0] +5.6 ps slow, +33.1 ps fast;  gen_lane[7] +28.3 ps slow, +44.3 ps fast
+    top-final-3  gen_lane[0] +5.7 ps slow, +33.1 ps fast;  gen_lane[7]  +2.7 ps slow, +31.0 ps fast
+
+Both runs were stopped after the tree. The taps now aim 12 ps before the
+mean at SS (``CLOCK_TAP_BIAS``), which centres the two corners on the mean.
+
+Hold at the fast corner alone
+-----------------------------
+
+In ``top-dev-cts`` the flow's hold repair, with both corners loaded, read
+-251.8 ps into the AXI registers and stopped::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 279 hold buffers.
+    worst slack min -216.52
+
+The same database timed with the fast corner alone read -28.4 ps on that
+path and -86.2 ps at worst (scan paths between clock-gate branches in the
+configuration hub). The capture clock of the AXI path read 536.6 ps with
+both corners loaded and 363.9 ps with the fast corner alone: the generated
+clock takes the slow corner's latency up to its gate. Hold is therefore
+repaired in a session of its own with the fast corner alone
+(``flow/trg_top/hold_fast.tcl``, run by ``make top-hold`` between the tree
+and routing), and the flow's own sessions repair setup only. On the
+scratch database it went from -86.2 ps to +19.8 ps with 6,472 buffers.

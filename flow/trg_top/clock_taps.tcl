@@ -216,7 +216,7 @@ proc view_insertion {corner} {
 }
 lassign [view_insertion slow] lane_min lane_max lane_insertion
 lassign [view_insertion fast] lane_min_fast lane_max_fast lane_insertion_fast
-set target [expr {$mean_slow - $lane_insertion}]
+set target [expr {$mean_slow - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
 puts [format "clock_taps: partition insertion %.1f to %.1f ps, tap target %.1f ps at the partition pin" $lane_min $lane_max $target]
 
 # Place a buffer of the trunk or a tap and join its input and output nets
@@ -324,7 +324,7 @@ while {$target < $wanted && $root_delays < $::env(CLOCK_ROOT_MAX_DELAYS)} {
   }
   incr root_delays
   estimate_parasitics -placement
-  set target [expr {[register_mean] - $lane_insertion}]
+  set target [expr {[register_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
 }
 if {$target < $wanted} {
   utl::error FLW 932 [format "Register tree root delayed by %d buffers and the tap target %.1f ps is still before %.1f ps" $root_delays $target $wanted]

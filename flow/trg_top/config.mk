@@ -79,8 +79,11 @@ export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 30
 export CLOCK_TAP_PASSES = 12
 # Where the trunk reaches the outer partitions after the tap target, the top's register tree
-# is delayed at its root until the target lies this many ps before the latest partition (at most so many buffers)
-export CLOCK_TAP_LEAD = 15
+# is delayed at its root until the target lies CLOCK_TAP_LEAD ps before the latest partition (at
+# most so many buffers). The partitions' registers sit 16 to 28 ps later against the top's mean
+# at FF than at SS (runs top-final-2 and -3), so taps aim CLOCK_TAP_BIAS ps before the mean at SS.
+export CLOCK_TAP_LEAD = 0
+export CLOCK_TAP_BIAS = 12
 export CLOCK_ROOT_MAX_DELAYS = 10
 # Clock gates take their feed from the register tree within this distance (um)
 export CLOCK_GATE_RADIUS = 40
