@@ -1391,6 +1391,36 @@ module trg_top_tb;
     expect_read(lane_address(0, table_offset(1, 63, 3)) + 18'h4, 32'h7777_8888, 32'hFFFF_FFFF, OKAY,
                 "lane 0 table high word after both");
 
+    $display("bench: phase axi, reads leave the open lane registers unchanged");
+    for (int lane = 2; lane < LANES; lane += 3) begin
+      string prefix;
+      prefix = $sformatf("lane %0d", lane);
+
+      // Write the registers, then another register, whose data stays on the request bus for the reads
+      write_ok(lane_address(lane, LANE_CTRL), 32'h0000_0154, {prefix, " LANE_CTRL"});
+      write_ok(lane_address(lane, CAP_CTRL), 32'h0000_3C00, {prefix, " CAP_CTRL"});
+      write_ok(lane_address(lane, LANE_SEED), 32'h00_2C3D, {prefix, " LANE_SEED"});
+      write_ok(lane_address(lane, threshold_offset(1)), 32'h5A5A_A5A5, {prefix, " THRESHOLD[1]"});
+
+      // Read each twice, since a read that also wrote would still return the old value once
+      for (int pass = 0; pass < 2; pass++) begin
+        string when;
+        when = (pass == 0) ? "first read" : "second read";
+        expect_read(lane_address(lane, LANE_CTRL), 32'h0000_0154, LANE_CTRL_MASK, OKAY,
+                    $sformatf("%s LANE_CTRL, %s", prefix, when));
+        expect_read(lane_address(lane, LANE_SEED), 32'h00_2C3D, 32'hFFFF_FFFF, OKAY,
+                    $sformatf("%s LANE_SEED, %s", prefix, when));
+        expect_read(lane_address(lane, CAP_CTRL), 32'h0000_3C00, 32'hFFFF_FFFF, OKAY,
+                    $sformatf("%s CAP_CTRL, %s", prefix, when));
+      end
+
+      // Restore the reset values
+      write_ok(lane_address(lane, threshold_offset(1)), 32'hFFFF_FFFF, {prefix, " THRESHOLD[1]"});
+      write_ok(lane_address(lane, LANE_CTRL), 32'h0, {prefix, " LANE_CTRL"});
+      write_ok(lane_address(lane, CAP_CTRL), 32'h0, {prefix, " CAP_CTRL"});
+      write_ok(lane_address(lane, LANE_SEED), 32'h7F_FFFF, {prefix, " LANE_SEED"});
+    end
+
     $display("bench: phase axi, capture restart and stop counted once");
     first_offset = 0;
     for (int lane = 0; lane < LANES; lane++) begin
