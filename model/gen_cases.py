@@ -792,6 +792,66 @@ def coding_8b10b(case):
     disarm(case)
 
     code_sweep(case, rng)
+    unknown_disparity(case)
+
+
+# Lock on the balanced K28.7, which leaves the running disparity unknown, and
+# keep it unknown with D21.5 until an unbalanced K28.5 from the column that the
+# last K28.7 does not lead to. Lanes 0 to 3 lock early in their word and pass a
+# bubble before the K28.5, lanes 4 to 7 lock in the last two groups of a word.
+# No code error may be seen before the wrong-column group sent later.
+UNKNOWN_LOCK_GROUPS = (2, 3, 4, 2, 6, 7, 7, 6)
+UNKNOWN_TEST_GROUPS = (0, 3, 5, 1, 2, 0, 4, 7)
+UNKNOWN_WORDS = 10
+K28_7 = 0x1FC
+D21_5 = 0xB5
+
+
+def balanced_to(lane_tx, word, symbol):
+    # Send D21.5 until the next group starts at symbol index symbol of the given word
+    target = 80 * word + 10 * symbol + lane_tx.stream_offset()
+    while len(lane_tx.stream) < target:
+        lane_tx.send([D21_5])
+
+
+def unknown_disparity(case):
+    rng = random.Random(16)
+    transmitters = {}
+    for lane in range(LANES):
+        realign(case, lane, 0)
+        set_table(case, lane, 0, error_program(), compact=True)
+        early = lane < 4
+        lane_tx = Lane8b10b(rng, OFFSETS_FIRST[lane] if early else 0, lane)
+        transmitters[lane] = lane_tx
+
+        # Lock on the second K28.7, in word 2
+        lock_running = code8b10b.NEGATIVE if lane % 2 == 0 else code8b10b.POSITIVE
+        lock_code = code8b10b.encode(K28_7, lock_running)[0]
+        balanced_to(lane_tx, 2, UNKNOWN_LOCK_GROUPS[lane] - 2)
+        lane_tx.stream.append(lock_code)
+        lane_tx.send([D21_5])
+        lane_tx.stream.append(lock_code)
+
+        # Send the first unbalanced group from the other column, which sets the disparity unchecked
+        test_code = code8b10b.encode(stim.COM, -lock_running)[0]
+        balanced_to(lane_tx, 4 if early else 3, UNKNOWN_TEST_GROUPS[lane])
+        lane_tx.stream.append(test_code)
+        lane_tx.encoder.running = code8b10b.running_disparity(None, test_code)
+        lane_tx.send(random_data(rng, 10))
+        lane_tx.encoder.send_wrong_column(0x03)
+        lane_tx.fill_to(UNKNOWN_WORDS, 0)
+    arm(case, global_arm=False)
+
+    # Skip a cycle on lanes 0 to 3 between words 3 and 4
+    def valid(lane, cycle):
+        return lane >= 4 or cycle != 4
+    sources = {lane: lane_tx.source for lane, lane_tx in transmitters.items()}
+    case.play(stim.build_lines(sources, UNKNOWN_WORDS, valid=valid), expect=[])
+    for lane in range(LANES):
+        lane_read(case, lane, reg.LANE_STATUS, mask=0x1FF, expect=0x003 | (1 << 2))
+        lane_read(case, lane, reg.counter_value(0), expect=1)
+        lane_read(case, lane, reg.counter_value(1), expect=0)
+    disarm(case)
 
 
 # Every code group in both columns at each of the eight group positions of a
