@@ -1163,6 +1163,7 @@ def coding_128b130b(case):
     disarm(case)
 
     block_sweep(case, rng)
+    coding_change(case)
 
 
 # Header errors, losses, slips of 1 to 129 bits and block sync searches, the
@@ -1228,6 +1229,50 @@ def block_sweep(case, rng):
         lane_read(case, lane, reg.LANE_STATUS, mask=0x1FF, expect=0x003)
         for counter in range(4):
             lane_read(case, lane, reg.counter_value(counter))
+    disarm(case)
+
+
+# Both codings changed with traffic before the change and no realign. The
+# block search after the return to 128b/130b must start at the first bit of
+# the next valid word, whatever the 8b/10b words before held, so the lanes
+# lock without a header error. D21.5 has a transition at every bit, which
+# would look like a valid header at any position.
+SWITCH_8B10B_WORDS = 12
+SWITCH_BLOCKS = 16
+
+
+def coding_change(case):
+    rng = random.Random(17)
+    transmitters = {}
+    for lane in range(LANES):
+        set_coding(case, lane, 0, initial=1)
+        lane_tx = Lane8b10b(rng, OFFSETS_FIRST[lane], lane)
+        lane_tx.send([stim.COM, stim.COM])
+        lane_tx.send([D21_5] * (8 * SWITCH_8B10B_WORDS))
+        transmitters[lane] = lane_tx
+    sources = {lane: lane_tx.source for lane, lane_tx in transmitters.items()}
+    case.play(stim.build_lines(sources, SWITCH_8B10B_WORDS), expect=[])
+    for lane in range(LANES):
+        lane_read(case, lane, reg.LANE_STATUS, mask=0x1, expect=1)
+
+    # Return to 128b/130b, each lane with its own gap before the first header
+    transmitters = {}
+    for lane in range(LANES):
+        set_coding(case, lane, 1, initial=1)
+        lane_tx = Lane128b130b(rng, "1" * BLOCK_PREFIXES[lane], SWEEP_SEED, lane)
+        lock_preamble_128b130b(lane_tx)
+        block_traffic(lane_tx, SWITCH_BLOCKS)
+        transmitters[lane] = lane_tx
+    arm(case, global_arm=False)
+    sources = {lane: lane_tx.source for lane, lane_tx in transmitters.items()}
+    words = min(len(lane_tx.stream) for lane_tx in transmitters.values()) // 80
+    case.play(stim.build_lines(sources, words), expect=[])
+    for lane in range(LANES):
+        lane_read(case, lane, reg.LANE_STATUS, mask=0x1FF, expect=0x003)
+        lane_read(case, lane, reg.counter_value(0), expect=0)
+        lane_read(case, lane, reg.counter_value(1), expect=0)
+        lane_read(case, lane, reg.counter_value(2))
+        lane_read(case, lane, reg.counter_value(3))
     disarm(case)
 
 
