@@ -20,3 +20,8 @@ top-cts-scan,trg_top,198bef6,scan shift and four-state reset on the netlist of t
 port-arrival-dev,both,d8c10ee,port-register arrival in development mode (estimated parasitics) on top-final-1 and lane-final-1,,,,,,,,lanes +35 to +170 ps at SS and up to +123 ps at FF; top port registers -66 to +63 ps; not a sign-off result
 lane-final-2,trg_lane,c8526ac,GDS and sign-off (cut short by the machine's stop),151.4 (flow final),0,-2.2 (flow final); -0.3 at sign-off (FF; func and shift),0,0 (router),,34658,south row dropped; sign-off failed slack on one hold endpoint; ir drc gatesim rtl mutants levels goals faults record had not finished
 lane-final-3,trg_lane,341531f,GDS,115.0 (flow final),0,0 (flow final tns),0,0 (router),12196,36555,north and south rows dropped; hold target 20 ps (4101 buffers); utilization 56.6%; flow IR VDD 9.2 mV VSS 10.0 mV
+top-dev-cts,trg_top,4de5eb6,scratch tree and hold on a scratch placement (lane views of the placed and post-tree lane),2.7 (estimated),0,-216.5 with both corners; +19.8 after the fast-corner hold step (6472 buffers),not run,not run,,,register root delay and one tap buffer a pass: lanes -13.7 to +11.3 ps SS and +7.7 to +28.3 ps FF (estimated)
+top-place-6,trg_top,6eb36eb,detailed placement,-21.7,-308.7,not judged (ideal clock),not run,not run,,36894,views of lane-final-3
+top-final-2,trg_top,6eb36eb,clock tree (stopped),0.8 (after the tree),0,not repaired,not run,not run,,,3 root delay buffers; lanes -11.2 to +28.3 ps SS and +12.3 to +44.3 ps FF (estimated)
+top-final-3,trg_top,c240426~1,clock tree (stopped),,,,not run,not run,,,4 root delay buffers; lanes unchanged against the mean (taps pad to the target)
+top-final-4,trg_top,c240426,clock tree and fast-corner hold; global route stopped with overflow,,,-101.8 before and +19.9 after the fast-corner hold step (7033 buffers),1729 (10th congestion iteration),not run,,,lanes -26.2 to +2.7 ps SS and +10.3 to +31.0 ps FF (estimated); overflow around the global sequencer where 795 hold buffers sit

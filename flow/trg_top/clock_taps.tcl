@@ -185,7 +185,8 @@ foreach inst [$block getInsts] {
   }
 }
 set gated [lsort -real $gated]
-puts [format "clock_taps: free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps" $free_mean [lindex $gated 0] [lindex $gated end]]
+set off_mean [llength [lmap mean $gated {expr {abs($mean - $free_mean) > 30 ? $mean : [continue]}}]]
+puts [format "clock_taps: free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off" $free_mean [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated]]
 
 # Mean register arrival at the slow and fast corners
 estimate_parasitics -placement

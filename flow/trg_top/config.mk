@@ -85,8 +85,11 @@ export CLOCK_TAP_PASSES = 12
 export CLOCK_TAP_LEAD = 0
 export CLOCK_TAP_BIAS = 12
 export CLOCK_ROOT_MAX_DELAYS = 10
-# Clock gates take their feed from the register tree within this distance (um)
-export CLOCK_GATE_RADIUS = 40
+# Clock gates take their feed from the register tree within this distance (um). At 40 um the
+# gated branches' means spread from 332 to 489 ps at SS against a free-running mean of 378 ps
+# (run top-final-4), and scan paths between the branches took 7,033 hold buffers, most of them
+# around the global sequencer, where global routing then overflowed.
+export CLOCK_GATE_RADIUS = 100
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
