@@ -729,11 +729,14 @@ are listed in *Kampot-TRG design review*.
        and a rewritten pattern
      - Pass
    * - ``test=coding_8b10b``
-     - Lock, loss and relock, code errors, capture readback across the wrap
+     - Lock, loss and relock, code errors, capture readback across the wrap,
+       and a lock on K28.7 that keeps the running disparity unknown through
+       a bubble or a short lock word
      - Pass
    * - ``test=coding_128b130b``
      - Block sync, descrambling, header errors, loss and relock, capture
-       readback across the wrap
+       readback across the wrap, and a return from 8b/10b traffic without a
+       realign, where the block search starts afresh
      - Pass
    * - ``test=xlane``
      - Cross-lane compare with lanes skewed by part of a word, deskew, tags and
@@ -744,7 +747,8 @@ are listed in *Kampot-TRG design review*.
      - Pass
    * - ``test=axi``
      - Colliding accesses, both parities of lane response latency across the
-       2:1 crossing, refused accesses
+       2:1 crossing, refused accesses, and lane registers read twice after a
+       write elsewhere, so that a read acting as a write is seen
      - Pass
    * - ``test=reset_core``
      - Core reset alone in mid-traffic, and an access in the first cycle after
@@ -775,17 +779,24 @@ The sign-off command runs its own verification checks on each level.
      - Pass
    * - ``coverage``
      - Pass, 90% of lines and branches
-     - Not run
+     - Pass
    * - ``mutants``
-     - Pass, 29 of 30 killed, 19 of 20 in control logic
-     - Not run
+     - Pass, 28 of 30 killed (one more proved equivalent), 19 of 20 in control logic
+     - Pass, 27 of 30 killed (one more proved equivalent), 20 of 20 in control logic
 
-Two mutants survive. The first changes a prefix bit of the matcher that matters only in a
-word of exactly five symbols. Such a word occurs only when lock is gained or
-lost, and the prefix vector is then cleared, so the change is not observable
-at the ports. The tool did not finish a proof of this. The second changes a
-counter bit that matters only above 0xFFFFFFF0. Reaching it takes about
-4.3e8 cycles, because no register preloads a counter.
+Each level draws its own mutants. The survivors change behaviour that no
+port or register can show within a test's length:
+
+* A matcher prefix bit that matters only in a word of exactly three or five
+  symbols. Such a word occurs only when lock is gained, lost or restarted,
+  and the prefix vector is then cleared.
+* A counter bit that matters only above 0xFFFFFFF0 (about 4.3e8 cycles), and
+  a bit of the lane's timestamp copy that matters only after 2^34 cycles.
+  No register preloads a counter or the copy near those values.
+* The held-pulse counter of a global source that ``PATTERN_SLOTS`` = 2 ties
+  to 0.
+* One link bit inverted alike in every lane. The link number is read only by
+  the cross-lane compare, which tests the lanes' numbers for equality.
 
 Open points
 -----------
@@ -794,8 +805,3 @@ These points are still open:
 
 * The latency from a global transition to its global flags reaching the event
   register of a lane is not fixed. No test depends on it.
-* The four-state reset simulation cannot run yet. Icarus 13 does not compile
-  the variable-index part-selects on multi-dimensional packed arrays in the
-  front end of the lane.
-* Flat timing across both levels and the port-register arrival across the
-  levels are not run. No clock tree or flat timing run has been made yet.

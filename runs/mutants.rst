@@ -41,3 +41,61 @@ that hit to 0, so the counter never leaves 0 and the decrement is never
 used. No test can reach it at this slot count; the tool's proof of
 equivalence did not finish within its time, so it stays a survivor. Both
 items pass.
+
+The lane's own draw
+-------------------
+
+The lane's sign-off run of ``lane-final-3`` drew its own mutants and
+passed, with six survivors::
+
+    survivor 9 (all): rtl/trg_lane.sv:295: judged_link[3] inverted
+    survivor 12 (all): rtl/lane_timestamp.sv:23: u_timestamp.timestamp[34] stuck at 0 in 'timestamp + 1'b1'
+    survivor 14 (all): rtl/lane_decoder.sv:97: u_decoder.active[2] stuck at 1 in 'active[k] && unequal[k]'
+    survivor 27 (all): rtl/os_matcher.sv:120: u_matcher.g_slot[1].window_match[35] stuck at 0
+    survivor 98 (control): rtl/lane_regs.sv:176: request_write stuck at 1 in 'request_valid & request_write'
+    survivor 103 (control): rtl/lane_aligner.sv:329: u_regs.coding stuck at 1 in '!coding'
+
+Three got better tests, each seen to fail on the mutant's behaviour in a
+scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it breaks
+     - New check
+     - Failure seen on the mutant
+   * - 98
+     - A read of LANE_SEED writes the last write's data
+     - ``test=axi`` reads LANE_CTRL, CAP_CTRL and LANE_SEED twice after a write elsewhere
+     - ``LANE_SEED, second read: read 0x28008 expected 0x00002c3d``
+   * - 14
+     - The running disparity is taken as known after a lock on K28.7 in a short word
+     - ``test=coding_8b10b`` locks on K28.7, passes a bubble or a short lock word, then a wrong-column group
+     - ``read 0x20028 expected 0x00000001 ... seen 0x00000002`` on all eight lanes
+   * - 103
+     - The block search runs on while the lane decodes 8b/10b
+     - ``test=coding_128b130b`` returns from 8b/10b traffic to 128b/130b without a realign
+     - 30 failures, such as ``read 0x30004 expected 0x00000003 ... seen 0x00000002``
+
+The other three cannot be reached by the testbench:
+
+- 9 inverts one link bit in every lane alike. The link number is read only
+  by the cross-lane compare, which tests the lanes' numbers for equality, and
+  an equal inversion keeps them equal. No register reads a link number back.
+- 12 matters only once the lane's timestamp copy reaches 2^34 cycles
+  (21.5 s at 800 MHz), and nothing loads the copy near that value.
+- 27 changes a prefix bit loaded only in a word of exactly three symbols, and
+  every such word that the aligner can deliver clears that bit anyway (a
+  lock lost, a lock just acquired, or a restart within the first three
+  symbols).
+
+After the new tests (commits a2e6fc0, 3c1ffbf and 80f0440)::
+
+    trg_lane  all: 27 of 30 caught (1 equivalent), survivors 9, 12, 27;  control: 20 of 20
+    trg_top   all: 28 of 30 caught (1 equivalent), survivors 8, 25;      control: 19 of 20, survivor 102
+
+The top's survivors are the ones listed above (8, the held-pulse counter of
+a slot tied to 0; 25, the matcher's prefix bit of a five-symbol word; 102,
+the counter bit above 0xFFFFFFF0). The bench still has ten runs, 27.3 s of
+simulation in all.

@@ -25,3 +25,4 @@ top-place-6,trg_top,6eb36eb,detailed placement,-21.7,-308.7,not judged (ideal cl
 top-final-2,trg_top,6eb36eb,clock tree (stopped),0.8 (after the tree),0,not repaired,not run,not run,,,3 root delay buffers; lanes -11.2 to +28.3 ps SS and +12.3 to +44.3 ps FF (estimated)
 top-final-3,trg_top,c240426~1,clock tree (stopped),,,,not run,not run,,,4 root delay buffers; lanes unchanged against the mean (taps pad to the target)
 top-final-4,trg_top,c240426,clock tree and fast-corner hold; global route stopped with overflow,,,-101.8 before and +19.9 after the fast-corner hold step (7033 buffers),1729 (10th congestion iteration),not run,,,lanes -26.2 to +2.7 ps SS and +10.3 to +31.0 ps FF (estimated); overflow around the global sequencer where 795 hold buffers sit
+mutants-80f0440,both,80f0440,bench mutants at both levels,,,,,,,,lane 27 of 30 (survivors 9 12 27) and 20 of 20; top 28 of 30 (survivors 8 25) and 19 of 20 (survivor 102); passed

@@ -183,3 +183,28 @@ repaired in a session of its own with the fast corner alone
 (``flow/trg_top/hold_fast.tcl``, run by ``make top-hold`` between the tree
 and routing), and the flow's own sessions repair setup only. On the
 scratch database it went from -86.2 ps to +19.8 ps with 6,472 buffers.
+
+Overflow at global routing
+--------------------------
+
+Run ``top-final-4`` (commit c240426) aimed the taps 12 ps early and read
+the lanes within -26.2 to +2.7 ps of the top's mean at SS and +10.3 to
++31.0 ps at FF (estimated). The fast-corner hold step then found 7,914
+endpoints::
+
+    hold_fast: before repair
+    worst slack min -101.75
+    [INFO RSZ-0032] Inserted 7033 hold buffers.
+    hold_fast: after repair
+    worst slack min 19.87
+
+Global routing passed pin access, which had stopped ``top-final-1``, but
+ran into its congestion iterations. At the tenth, 385 cells held 1,729 of
+overflow, all in the band, 1,365 of it between x = 440 and 460 um. That
+region (45 by 29 um) holds 795 hold buffers and 757 cells of the global
+sequencer, at half its area. Most of the hold buffers sit on scan paths
+between clock-gate branches, whose mean arrivals spread from 332 to 489 ps
+at SS against 378 ps for the free-running registers: the gates could only
+take their feed within 40 um, where no tree buffer was early enough for a
+large branch. The run was stopped there, before detailed routing. The
+gates may now take their feed within 100 um.
