@@ -119,3 +119,35 @@ this database (``make lane-views``) keeps its obstructions inside the
 outline (0 to 79.92 um by 0 to 159.84 um), so the lane's north pins are
 free again. Its clock insertion is 190.7 to 241.2 ps at SS and 116.0 to
 148.8 ps at FF (earliest to latest register, rising edge).
+
+Sign-off of the fourth run
+--------------------------
+
+``signoff run signoff/trg_lane.toml -j 6 --record`` on ``lane-final-3``
+(commit f3996e5) failed one check, the RTL comparison, and passed the rest::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 96 of 2624 registers' next states differ from the RTL: u_aligner.align_count[0], ...
+    figures: ... setup_slack_ns=0.11236 hold_slack_ns=0.009087 power_mw=28.737 ...
+    SIGNOFF FAIL trg_lane (not signed off): 26 passed; failed: rtl
+
+Hold at sign-off is +9.1 ps, against the 20 ps target of the flow. The 96
+registers are all in the aligner's 8b/10b path. The RTL registers the
+same value twice (``stage_first_residue[9]`` and
+``stage_first_residue_after[8]`` both take ``first_residue[9]``), and
+synthesis keeps one of such a pair; every register in the list lies
+downstream of these. That is the probable cause, not yet confirmed by a
+rerun, and the RTL change that removes the duplicates is the next work. The
+bench passes on the synthesized and final netlists, and the final netlist
+is proved equal to the synthesized one. The item stands in the pending
+list.
+
+The project's own checks passed on this run: the floorplan check (53.4%
+placed, 56.6% after routing, SLVT 21.7% placed and 18.9% routed, four
+chains of 652 or 653 flops), the scan shift through the four chains on the
+final netlist, and the four-state reset simulation (four control outputs
+known in all 100 cycles after reset).

@@ -26,3 +26,7 @@ top-final-2,trg_top,6eb36eb,clock tree (stopped),0.8 (after the tree),0,not repa
 top-final-3,trg_top,c240426~1,clock tree (stopped),,,,not run,not run,,,4 root delay buffers; lanes unchanged against the mean (taps pad to the target)
 top-final-4,trg_top,c240426,clock tree and fast-corner hold; global route stopped with overflow,,,-101.8 before and +19.9 after the fast-corner hold step (7033 buffers),1729 (10th congestion iteration),not run,,,lanes -26.2 to +2.7 ps SS and +10.3 to +31.0 ps FF (estimated); overflow around the global sequencer where 795 hold buffers sit
 mutants-80f0440,both,80f0440,bench mutants at both levels,,,,,,,,lane 27 of 30 (survivors 9 12 27) and 20 of 20; top 28 of 30 (survivors 8 25) and 19 of 20 (survivor 102); passed
+lane-final-3-signoff,trg_lane,f3996e5,full sign-off (signoff run -j 6 --record),112.4 (SS),0,9.1 (FF),0,0 (routing check); drc passed,4325 (cells) 2849 (macros),34815,failed rtl only (96 aligner registers differ from the RTL); IR 0.43%; power 28.7 mW; own checks passed (floorplan scan-shift xcheck withdrawn)
+top-final-5,trg_top,121e4c7,clock tree and fast-corner hold; global route stopped with overflow,,,+19.9 after the hold step (6986 buffers),2892 (10th congestion iteration),not run,,,gates fed within 100 um: branches 389 to 481 ps; 6376 hold buffers on scan inputs
+top-final-6,trg_top,121e4c7 + scratch chain reorder,fast-corner hold and global route (stopped),,,+19.9 after the hold step (5241 buffers),24713 (10th congestion iteration),not run,,,chains reordered by clock branch after the tree: 2127 hops between branches down to 205 but each chain crossed its stripe once per branch; dropped
+top-final-7,trg_top,121e4c7 + delay cells allowed,fast-corner hold (stopped at global route),,,+19.9 after the hold step (6986 buffers),not read,not run,,,delay cells allowed in the hold step: repair still chose the same buffers; dropped

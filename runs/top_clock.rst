@@ -208,3 +208,28 @@ at SS against 378 ps for the free-running registers: the gates could only
 take their feed within 40 um, where no tree buffer was early enough for a
 large branch. The run was stopped there, before detailed routing. The
 gates may now take their feed within 100 um.
+
+Hold buffers on scan paths
+--------------------------
+
+Run ``top-final-5`` (commit 121e4c7) let the gates take their feed within
+100 um. It did not help: the wire to a far feed adds delay that the choice
+does not count, and the branches' means moved to 389 to 481 ps, 64 of 73
+more than 30 ps from the free-running mean. The hold step again added
+6,986 buffers, and global routing read 2,892 of overflow at its tenth
+iteration. Of the hold buffers on that database, 6,376 drive scan inputs,
+401 data inputs and 80 other pins (counted by following each buffer to the
+pins it drives).
+
+A scratch stage then reordered each top chain by clock branch after the
+tree, keeping its flops (2,127 hops between branches down to 205). The
+hold step found 6,299 endpoints instead of 7,859 and added 5,241 buffers,
+but global routing became far worse (24,713 of overflow at the tenth
+iteration), because each chain then crossed its stripe once for every
+branch. That stage was dropped (run ``top-final-6``).
+
+Most of the remaining hold endpoints are scan hops between neighbours of
+one branch, whose slack at FF (about 16 ps with no skew) is below the
+20 ps target. The hold step now also allows the kit's delay cells, which
+the platform's list of barred cells includes with the other
+fractional-drive cells.

@@ -19,35 +19,40 @@ the north (aligner, decoder, matcher, sequencer beside the table column,
 registers, capture).
 
 **Status: not signed off.** The RTL is complete and passes its testbench,
-mutants and coverage. Both levels meet placed timing at 800 MHz. The lane
-routes clean. The top is through its clock tree, but its routing stops on
-the routed lane's abstract, so the top has no GDS yet and no full sign-off
-run exists at the top. RTL freeze is not declared. Figures are from the
-commit named in each row's run, listed in [the runs table](runs/runs.csv),
-with a record of each deciding run in [runs/](runs/).
+mutants and coverage at both levels. The lane is routed to GDS with its
+hand-off views, and its full sign-off run fails one check, the RTL
+comparison, which stands in `signoff/pending`. The top is through its clock
+tree and hold repair, and global routing overflows around the global
+sequencer, so the top has no GDS yet and no full sign-off run. RTL freeze is
+not declared, because the lane's RTL comparison calls for an RTL change.
+Figures are from the commit named in each row's run, listed in
+[the runs table](runs/runs.csv), with a record of each deciding run in
+[runs/](runs/). The lane's sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `mutants-32f3949`, bench `test=workload` |
-| Trigger latency | at most 16 cycles | 11 cycles on every lane | `mutants-32f3949`, bench `test=latency` |
-| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -19.5 ps (16 endpoints) | `lane-place`, `top-place-5` |
-| Core clock at SS, after the tree | no negative slack | lane +152.9 ps setup, +10.0 ps hold; top +0.8 ps setup, +10.0 ps hold, both from the flow's estimate | `lane-final-1`, `top-final-1` |
-| Core clock at SS, routed | no negative slack | lane +130 ps at global route; not extracted and timed yet | `lane-final-1` |
+| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-3` sign-off, bench `test=workload` |
+| Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-3` sign-off, bench `test=latency` |
+| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -21.7 ps | `lane-place`, `top-place-6` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +112.4 ps (SS), hold +9.1 ps (FF); top not routed | `lane-final-3` sign-off |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
-| Partition utilization | 53% at RTL freeze | 53.4% (cells, taps and macros over core, placed) | `lane-final-2` |
+| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-3` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
-| SLVT share | at most 25% of cells | lane 21.7% placed, 20.0% routed; top 9.2% placed | `lane-final-2`, `lane-final-1`, `top-place-3` |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | lanes 2 to 5 within 22 ps; lanes 0, 1, 6 and 7 46 to 85 ps late (flow estimate) | `top-final-1` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6 with 0 violations; top not routed | `lane-final-1` |
-| Scan | 4 chains per lane, 36 at the top pins | traced and shifted with 0 mismatches: lane 652 or 653 flops a chain, top chains 1,805 to 1,808 | `top-cts-scan` |
-| Four-state reset | no control output unknown | passed on the routed lane and the top after its tree | `top-cts-scan` |
-| Withdrawn shape | in no netlist | absent from every netlist and view built; the GDS files are not built | `lane-final-1` |
-| Size | about 24,000 per lane, 16,000 in the top | 31,808 placed instances per lane at `PATTERN_SLOTS` = 2; 36,966 standard cells in the top | `lane-place`, `top-place-5` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | `mutants-32f3949` |
-| Coverage | 90% of lines and branches | lines 99.1%, branches 98.9% | `coverage-32f3949` |
-| IR drop, DRC, LVS, flat timing, hold at FF across the levels | 1.0% lane, 2.0% top | not run | |
+| SLVT share | at most 25% of cells | lane 21.7% placed, 18.9% routed; top 9.2% placed | `lane-final-3`, `top-place-3` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.2 to +2.7 ps at SS, +10.3 to +31.0 ps at FF; not measured on routed databases | `top-final-4` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top global route overflows | `lane-final-3`, `top-final-4` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 652 or 653 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
+| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
+| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-3` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-3` sign-off |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,614 synthesized cells, 34,815 placed after routing; top 36,894 placed instances | `lane-final-3`, `top-place-6` |
+| Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-3` sign-off, `coverage-32f3949` |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-3` sign-off |
+| Flat timing, hold at FF across the levels | no negative slack | not run on routed databases | |
 
 ## Building
 
@@ -61,8 +66,8 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-place`, `make lane-check` | The lane through placement, and its floorplan and scan check |
-| `make lane-final`, `make lane-views` | The lane to GDS, and its abstract, one corner per session |
-| `make top-place`, `make top-final` | The top through placement, and to GDS |
+| `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, SDC, SPEF, GDS) |
+| `make top-place`, `make top-final`, `make top-hold` | The top through placement, and to GDS; `top-hold` is its hold repair at the fast corner alone between the tree and routing, which `top-final` runs |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks below (outside CI) |
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
@@ -77,29 +82,31 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top does not route: the routed lane's abstract obstructs the lane's
-  north pins, because the lane's north row puts its rail, vias and strap
-  ends past the outline (run `top-final-1`). The lane flow now drops that
-  row, and that flow has not been run; the lane has to be routed again, and
-  then the top.
-- The lane's GDS of run `lane-final-2` carries that north row; it is the
-  one the lane's sign-off run reads. See the runs table for that run.
-- The outer four partitions are clocked 46 to 85 ps after the top's mean,
-  against 30 ps: the trunk from the clock port already arrives late at their
-  taps (run record *Top clock tree*).
-- The flow's hold repair at the top loads both corners, so the AXI clock
-  takes the slow corner's latency in the fast analysis; 6,022 hold buffers
-  went in, more than sign-off needs.
-- Not run yet: the full sign-off command at the top, flat timing and hold
-  at FF across the levels (finding R12), port-register arrival on routed
-  databases, IR drop at both levels, DRC and LVS at the top, and the own
-  checks on the top's final database. RTL freeze is not declared.
-- The top's own logic is 36,966 placed instances against the 16,000
-  estimate, and the lane 31,808 against 24,000 at the smallest accepted slot
-  count. The reasons are in the record *PATTERN_SLOTS* in runs/.
+- The lane's RTL comparison fails: 96 registers of the aligner's 8b/10b
+  path differ from the RTL in the sign-off tool's proof. The RTL registers
+  some values twice, and synthesis keeps one register of each such pair;
+  removing the duplicates from the RTL is the next change, and RTL freeze
+  waits for it (record *Lane through routing*).
+- The top's global routing overflows in the band around the global
+  sequencer, where hold buffers crowd. Most of them sit on scan hops between
+  clock-gate branches whose mean arrivals spread over about 150 ps at SS,
+  because the gates hang on register leaves and their own branches come
+  late (record *Top clock tree*). The top therefore has no GDS, no full
+  sign-off run, no IR drop, DRC or LVS result, and the own checks have not
+  run on its final database.
+- The partitions' registers after the top's tree are an estimate (-26.2 to
+  +31.0 ps of the top's mean); lane 7 reads +31.0 ps at FF. Port-register
+  arrival and flat timing with hold at FF across the levels (finding R12)
+  have not run on routed databases.
+- The flow's sessions load both corners, and the generated AXI clock then
+  takes the slow corner's latency at FF. Hold at the top is repaired in a
+  session of the fast corner alone (`make top-hold`), and the flow's own
+  repair after global routing acts on setup only.
+- The top's own logic is 36,894 placed instances against the 16,000
+  estimate, and the lane 31,614 synthesized cells against 24,000 at the
+  smallest accepted slot count. The reasons are in the record
+  *PATTERN_SLOTS* in runs/.
 - The latency from a global transition to its flags at a lane's events is
   not specified; no test depends on it.
-- Three mutants survive: a matcher prefix bit that only matters in a word of
-  exactly five symbols, a counter bit above 0xFFFFFFF0, and the hold
-  counter of a hit that two pattern slots tie to 0. No test can reach the
-  last, and the tool's proof did not finish on it.
+- Mutant survivors that no test can reach are listed with their reasons in
+  the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
