@@ -192,7 +192,6 @@ module lane_aligner
   logic [SLOTS-1:0]     first_slot_at;
   logic [SLOTS-1:0]     first_slot_after;
   logic [RESIDUES-1:0]  first_residue;
-  logic [RESIDUES-1:0]  first_residue_after;
   logic [SLOTS-1:0]     second_slot_at;
   logic [SLOTS-1:0]     second_slot_after;
   logic [RESIDUES-1:0]  second_residue;
@@ -216,10 +215,8 @@ module lane_aligner
       end
     end
     for (int t = 0; t < RESIDUES; t++) begin
-      first_residue_after[t] = 1'b0;
       second_residue_after[t] = 1'b0;
       for (int later = t + 1; later < RESIDUES; later++) begin
-        first_residue_after[t] = first_residue_after[t] || first_residue[later];
         second_residue_after[t] = second_residue_after[t] || second_residue[later];
       end
     end
@@ -393,7 +390,6 @@ module lane_aligner
   logic [SLOTS-1:0]               stage_first_slot_at;
   logic [SLOTS-1:0]               stage_first_slot_after;
   logic [RESIDUES-1:0]            stage_first_residue;
-  logic [RESIDUES-1:0]            stage_first_residue_after;
   logic [SLOTS-1:0]               stage_second_slot_at;
   logic [SLOTS-1:0]               stage_second_slot_after;
   logic                           stage_same_residue;
@@ -420,7 +416,6 @@ module lane_aligner
     stage_first_slot_at <= first_slot_at;
     stage_first_slot_after <= first_slot_after;
     stage_first_residue <= first_residue;
-    stage_first_residue_after <= first_residue_after;
     stage_second_slot_at <= second_slot_at;
     stage_second_slot_after <= second_slot_after;
     stage_same_residue <= |(first_residue & second_residue);
@@ -499,6 +494,18 @@ module lane_aligner
   logic [SLOTS-1:0]               slot_used;
   logic [SLOTS-1:0]               slot_restart;
   logic [SLOTS-1:0][9:0]          slot_group;
+
+  // Residues after the first comma, from the staged first residue
+  logic [RESIDUES-1:0] stage_first_residue_after;
+
+  always_comb begin
+    for (int t = 0; t < RESIDUES; t++) begin
+      stage_first_residue_after[t] = 1'b0;
+      for (int later = t + 1; later < RESIDUES; later++) begin
+        stage_first_residue_after[t] = stage_first_residue_after[t] || stage_first_residue[later];
+      end
+    end
+  end
 
   always_comb begin
     logic before_first;
