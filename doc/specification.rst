@@ -486,7 +486,7 @@ Die
 
 The top places the eight partitions in one row along its south edge, lane 0 at
 the west, so that each partition's lane pins sit directly above the top's lane
-pins. A band of about 25 um north of the row holds the top logic. Each
+pins. A band of 35 um north of the row holds the top logic. Each
 ``lane_gather`` slice sits above its partition, and the compare, global
 sequencer, timestamp, AXI slave and cfg hub sit at the centre under the north
 pins.
@@ -506,8 +506,6 @@ so that their pins stay on track. The pitch is the lane width plus the 10 um
 nominal channel, rounded up to the grid, which is 157 steps or 90.432 um, and
 the channel becomes 10.512 um. The core height is rounded up to whole rows of
 0.27 um. With the resized lane outline the script gives the figures below.
-They follow from the script and the outline, and the top has not been placed
-with them.
 
 .. list-table::
    :header-rows: 1
@@ -527,20 +525,22 @@ with them.
      - 2.16 um
    * - Partition height
      - 159.84 um
-   * - Band, rounded up to whole rows (693 rows in the core)
-     - 25.11 um
+   * - Band, rounded up to whole rows (730 rows in the core)
+     - 35.10 um
    * - Core margins at the south and north edges, 2 by 1.08 um
      - 2.16 um
    * - Die height
-     - 189.27 um
+     - 199.26 um
 
 The die follows the lane outline whenever the lane is resized, and a
 micrometre added to the lane width adds about 8 um to the die width. The
 larger lane makes the die about 11 um wider than the first estimate of 705 um.
-The channels stay 1.49 um below the 12 um limit. The top's 16,000 cells take
-about 2,000 um2 at the mean size of the placed lane's cells and taps, about
-11% of the band, which leaves room for the wiring between the lane slices and
-the centre.
+The channels stay 1.49 um below the 12 um limit, and the macro halo leaves
+them without rows. The band was first 25 um, as estimated for 16,000 cells.
+The top's own logic placed at 36,894 instances, which filled 80.6% of the
+band's rows, and with the hold buffers after the tree global routing
+overflowed around the global sequencer. The 35 um band puts the same cells
+at about 59% of its rows.
 
 Power grid
 ----------

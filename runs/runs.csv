@@ -30,3 +30,4 @@ lane-final-3-signoff,trg_lane,f3996e5,full sign-off (signoff run -j 6 --record),
 top-final-5,trg_top,121e4c7,clock tree and fast-corner hold; global route stopped with overflow,,,+19.9 after the hold step (6986 buffers),2892 (10th congestion iteration),not run,,,gates fed within 100 um: branches 389 to 481 ps; 6376 hold buffers on scan inputs
 top-final-6,trg_top,121e4c7 + scratch chain reorder,fast-corner hold and global route (stopped),,,+19.9 after the hold step (5241 buffers),24713 (10th congestion iteration),not run,,,chains reordered by clock branch after the tree: 2127 hops between branches down to 205 but each chain crossed its stripe once per branch; dropped
 top-final-7,trg_top,121e4c7 + delay cells allowed,fast-corner hold (stopped at global route),,,+19.9 after the hold step (6986 buffers),not read,not run,,,delay cells allowed in the hold step: repair still chose the same buffers; dropped
+top-final-8,trg_top,e37a91c + hold target 10 ps,fast-corner hold and global route (stopped),,,+9.8 after the hold step (4428 buffers),988 to 2230 (iterations 10 to 25; not converging),not run,,,band of 25 um at 80.6% of its free rows

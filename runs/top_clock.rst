@@ -233,3 +233,22 @@ one branch, whose slack at FF (about 16 ps with no skew) is below the
 20 ps target. The hold step now also allows the kit's delay cells, which
 the platform's list of barred cells includes with the other
 fractional-drive cells.
+
+A lower hold target, and the band
+---------------------------------
+
+Run ``top-final-8`` (hold target 10 ps in the fast-corner step, commit
+e37a91c with that setting) found 4,617 endpoints and added 4,428 buffers,
+against 6,986 at 20 ps. Global routing still did not converge. Total
+overflow at each fifth congestion iteration::
+
+    iteration     5      10     15     20     25
+    top-final-5   19,359  2,892   -      -      -     (20 ps, stopped at 11)
+    top-final-8   15,961  2,230  1,594    988  1,194  (10 ps)
+
+After 30 iterations the router took the non-default rules off the clock
+nets and began again, and the run was stopped. The band of 25 um that
+the first estimate gave holds the top's own logic at 80.6% of its free
+rows (36,894 instances against the 16,000 estimate), since the channels
+between partitions have no rows. The band is now 35 um tall, which puts
+the same cells at about 59%.

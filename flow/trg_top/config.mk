@@ -40,7 +40,10 @@ export FEED_ROWS_HEIGHT = 2.16
 export LANE_CHANNEL = 10
 # Partition pitch grid in database units (0.576 um, common to the M1 to M7 tracks)
 export PARTITION_GRID = 576
-export BAND_HEIGHT = 25
+# 35 um: with the 25 um band of the first estimate, the top's own logic (36,894 instances against
+# the 16,000 estimate) filled 80.6% of the free rows, and global routing overflowed in the band
+# with 4,428 hold buffers in (run top-final-8)
+export BAND_HEIGHT = 35
 export CENTRE_PIN_SPAN = 80
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
@@ -99,7 +102,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
 # the fast corner alone, to HOLD_FAST_MARGIN; the margin below keeps the flow's own repair after
 # global routing from acting on those false misses.
 export HOLD_SLACK_MARGIN = -1000
-export HOLD_FAST_MARGIN = 20
+# 10 ps: at 20 ps the hold step added about 7,000 buffers, most on scan hops between neighbours
+# whose slack at FF is 10 to 20 ps, and global routing overflowed around the global sequencer
+export HOLD_FAST_MARGIN = 10
 
 # GDS: the lane's own layout goes into the top's
 LANE_GDS ?= $(PROJECT_DIR)/build/trg_lane/results/asap7/trg_lane/base/6_final.gds
