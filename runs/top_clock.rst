@@ -252,3 +252,33 @@ the first estimate gave holds the top's own logic at 80.6% of its free
 rows (36,894 instances against the 16,000 estimate), since the channels
 between partitions have no rows. The band is now 35 um tall, which puts
 the same cells at about 59%.
+
+Global routing without overflow
+-------------------------------
+
+Run ``top-final-9`` (commit 15460b5: band 35 um, hold target 10 ps in the
+fast-corner step, six threads) placed the top at -20.1 ps (76.5%
+utilization by the flow's measure, which counts the channels) and built the
+tree::
+
+    clock_taps: free-running mean 382.9 ps slow; gated branches' means from 388.0 to 498.4 ps, 67 of 73 more than 30 ps off
+    clock_taps: gen_lane\[0\].u_lane registers -24.2 ps slow, +13.2 ps fast from the top's mean
+    clock_taps: gen_lane\[5\].u_lane registers -26.6 ps slow, +3.8 ps fast from the top's mean
+    clock_taps: gen_lane\[7\].u_lane registers -1.5 ps slow, +24.4 ps fast from the top's mean
+    hold_fast: before repair
+    worst slack min -204.25
+    [INFO RSZ-0032] Inserted 6977 hold buffers.
+    worst slack min 9.44                                      (after repair)
+
+All eight lanes are within 30 ps of the top's mean at both corners in this
+estimate. The hold step found the global sequencer's arc registers
+204 ps short at FF on their scan inputs, because the arc gates' branches
+are late, and added 6,977 buffers. Global routing converged this time::
+
+    congestion-5:  575 of overflow;  congestion-10: 1
+    Total          5664581        764688           13.50%             0 /  0 /  0
+    "globalroute__timing__setup__ws": -0.569322,
+
+Setup after global routing and the flow's setup repair is -0.6 ps on one
+endpoint. The flow's two-corner hold figure (-219 ps) is the AXI clock's
+latency error and is not repaired there. Detailed routing has started.

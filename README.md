@@ -21,10 +21,12 @@ registers, capture).
 **Status: not signed off.** The RTL is complete and passes its testbench,
 mutants and coverage at both levels. The lane is routed to GDS with its
 hand-off views, and its full sign-off run fails one check, the RTL
-comparison, which stands in `signoff/pending`. The top is through its clock
-tree and hold repair, and global routing overflows around the global
-sequencer, so the top has no GDS yet and no full sign-off run. RTL freeze is
-not declared, because the lane's RTL comparison calls for an RTL change.
+comparison, which stands in `signoff/pending`. The RTL change that answers
+it (commit 56ea5c7) passes that comparison on the synthesized lane and the
+bench, and the lane has not been laid out again with it. The top, with a
+35 um band, is through its clock tree, hold repair and global routing
+without overflow at -0.6 ps; it has no GDS yet and no full sign-off run.
+RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
 [runs/](runs/). The lane's sign-off figures are in
@@ -36,19 +38,19 @@ Figures are from the commit named in each row's run, listed in
 |---|---|---|---|
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-3` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-3` sign-off, bench `test=latency` |
-| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -21.7 ps | `lane-place`, `top-place-6` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +112.4 ps (SS), hold +9.1 ps (FF); top not routed | `lane-final-3` sign-off |
+| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -20.1 ps | `lane-place`, `top-final-9` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +112.4 ps (SS), hold +9.1 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-3` sign-off, `top-final-9` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-3` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.7% placed, 18.9% routed; top 9.2% placed | `lane-final-3`, `top-place-3` |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.2 to +2.7 ps at SS, +10.3 to +31.0 ps at FF; not measured on routed databases | `top-final-4` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top global route overflows | `lane-final-3`, `top-final-4` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.6 to -1.5 ps at SS, +3.8 to +24.4 ps at FF; not measured on routed databases | `top-final-9` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-3`, `top-final-9` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 652 or 653 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
 | Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-3` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-3` sign-off |
-| Size | about 24,000 per lane, 16,000 in the top | lane 31,614 synthesized cells, 34,815 placed after routing; top 36,894 placed instances | `lane-final-3`, `top-place-6` |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,614 synthesized cells, 34,815 placed after routing; top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-3`, `top-place-6`, `top-final-9` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-3` sign-off, `coverage-32f3949` |
 | DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-3` sign-off |
@@ -82,18 +84,18 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The lane's RTL comparison fails: 96 registers of the aligner's 8b/10b
-  path differ from the RTL in the sign-off tool's proof. The RTL registers
-  some values twice, and synthesis keeps one register of each such pair;
-  removing the duplicates from the RTL is the next change, and RTL freeze
-  waits for it (record *Lane through routing*).
-- The top's global routing overflows in the band around the global
-  sequencer, where hold buffers crowd. Most of them sit on scan hops between
-  clock-gate branches whose mean arrivals spread over about 150 ps at SS,
-  because the gates hang on register leaves and their own branches come
-  late (record *Top clock tree*). The top therefore has no GDS, no full
-  sign-off run, no IR drop, DRC or LVS result, and the own checks have not
-  run on its final database.
+- The lane's RTL comparison fails on the routed lane of `lane-final-3`:
+  96 registers of the aligner's 8b/10b path differ from the RTL in the
+  sign-off tool's proof. The RTL registered one value twice, and synthesis
+  kept one of the pair. Commit 56ea5c7 removes the duplicate; the check
+  passes on its synthesized lane, and the lane is being laid out again
+  with it (record *Lane through routing*).
+- The top has no GDS: detailed routing of `top-final-9` had not finished
+  when these figures were written. The top therefore has no full sign-off
+  run, no IR drop, DRC or LVS result, and the own checks have not run on its
+  final database. The hold step after the tree adds about 7,000 buffers,
+  mostly on scan hops between clock-gate branches that come 5 to 115 ps
+  after the free-running registers at SS (record *Top clock tree*).
 - The partitions' registers after the top's tree are an estimate (-26.2 to
   +31.0 ps of the top's mean); lane 7 reads +31.0 ps at FF. Port-register
   arrival and flat timing with hold at FF across the levels (finding R12)
