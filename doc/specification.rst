@@ -578,16 +578,33 @@ In the top, the tree builder puts the clock gates and the partitions on a
 tree apart from the registers and balances that tree by the gates' branches,
 so it is run without insertion delays and its result is reworked by script.
 Each clock gate is moved to a leaf of the register tree, and then to the tree
-buffer within 40 um whose arrival brings the gate's registers nearest the
+buffer within 100 um whose arrival brings the gate's registers nearest the
 mean of the free-running registers. The trunk is a chain of buffers every
 60 um along the band's south rows, each way from the centre, fed from the
 ``clk`` port. Each partition hangs on a tap buffer fed from the nearest trunk
-stage, and delay buffers are added ahead of the tap until the partition's
-registers reach the top's mean at the slow corner. The partition's insertion
-delay is taken midway between its earliest and latest register in its slow
-and fast views. A trunk stage can only add delay, so partitions whose trunk
-path is already later than the mean stay late; the run records give the
-figures.
+stage. The partition's insertion delay is taken midway between its earliest
+and latest register in its slow view.
+
+A tap can only add delay, and the trunk reaches the outer partitions later
+than the top's register tree would put the target. The script therefore
+delays the register tree at its root, a buffer at a time, until the target
+lies no earlier than the latest partition's pin. It then adds one delay
+buffer a pass ahead of each tap while the pin is more than half a buffer
+before the target. The partitions' registers sit 16 to 28 ps later against
+the top's mean at FF than at SS, because the lane's own tree scales less
+between the corners than the top's, so the target lies 12 ps before the mean
+at SS. The run records give the figures at both corners.
+
+The gates' own branches still land after the free-running registers (5 to
+115 ps at SS), because a gate fed from a leaf adds its own branch on top.
+Scan hops between branches are the main source of hold buffers.
+
+Hold is repaired after the tree in a session of the fast corner alone. With
+both corners in one session, the generated AXI clock takes the slow
+corner's latency up to its gate in the fast analysis too, and the flow's
+repair then chases hold misses of about 200 ps that sign-off, which times
+one corner at a time, does not see. The flow's own sessions repair setup
+only.
 
 Clock gates (wrapper ``clock_gate``, an ICG cell with its test enable on
 ``scan_en``) cover the configuration, pattern, threshold, counter, deskew and
