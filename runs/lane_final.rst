@@ -151,3 +151,34 @@ placed, 56.6% after routing, SLVT 21.7% placed and 18.9% routed, four
 chains of 652 or 653 flops), the scan shift through the four chains on the
 final netlist, and the four-state reset simulation (four control outputs
 known in all 100 cycles after reset).
+
+Fifth run: the RTL change
+-------------------------
+
+Run ``lane-final-4`` (commit 56ea5c7, the aligner's residues after the
+first comma derived after the stage register) went to GDS with 0 router
+violations (4,222 hold buffers, +114.0 ps after global routing, +124.6 ps
+in the flow's final report). The sign-off run passed the RTL comparison
+and failed the clock check::
+
+    FAIL  rtl          6 of 7 items passed
+          fail pending/registers: nothing fails under the pending row trg_lane:rtl:registers: remove the row
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 94.828 ps (at most 60), u_sequencer/threshold_event[3]$_SDFF_PN0_/CLK; 9 of 2602 pins over
+    figures: ... setup_slack_ns=0.11757 hold_slack_ns=0.009048 power_mw=28.693 ...
+    SIGNOFF FAIL trg_lane (not signed off): 25 passed; failed: rtl, clocks
+
+The RTL row is gone from the pending list. The slew miss is new in this
+run: the leaf net ``clknet_leaf_99_clk_regs`` carries nine flops and, by
+the repair hook, the clock pins of table macros 0 and 1, 24 um apart, on
+one BUFx8. The hook has to spread the SRAM clock pins over leaves, or give
+each a buffer. The clock insertion from this run's views is 166.8 to
+257.5 ps at SS, wider than the 190.7 to 241.2 ps of ``lane-final-3``.
+
+The rest passed: slack (+117.6 ps setup at SS, +9.0 ps hold at FF), IR
+drop 0.43%, drc, lvs, routing, coverage (99.6% of lines, 99.3% of
+branches), mutants (27 of 30 and 20 of 20, survivors 9, 12 and 27 as
+before), gatesim and equivalence. The own checks passed on its databases:
+floorplan and scan (53.4% placed, 56.6% routed, SLVT 21.1% placed and
+18.3% routed, four chains of 650 or 651 flops), scan shift, the four-state
+reset simulation and the withdrawn-macro check.

@@ -20,10 +20,9 @@ registers, capture).
 
 **Status: not signed off.** The RTL is complete and passes its testbench,
 mutants and coverage at both levels. The lane is routed to GDS with its
-hand-off views, and its full sign-off run fails one check, the RTL
-comparison, which stands in `signoff/pending`. The RTL change that answers
-it (commit 56ea5c7) passes that comparison on the synthesized lane and the
-bench, and the lane has not been laid out again with it. The top, with a
+hand-off views (run `lane-final-4`, commit 56ea5c7), and its full sign-off
+run fails one check, clock slew at nine pins, which stands in
+`signoff/pending` with its cause. The top, with a
 35 um band, is through its clock tree, hold repair and global routing
 without overflow at -0.6 ps; it has no GDS yet and no full sign-off run.
 RTL freeze is not declared.
@@ -36,24 +35,24 @@ Figures are from the commit named in each row's run, listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-3` sign-off, bench `test=workload` |
-| Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-3` sign-off, bench `test=latency` |
+| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-4` sign-off, bench `test=workload` |
+| Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-4` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -20.1 ps | `lane-place`, `top-final-9` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +112.4 ps (SS), hold +9.1 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-3` sign-off, `top-final-9` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +117.6 ps (SS), hold +9.0 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-4` sign-off, `top-final-9` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
-| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-3` |
+| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-4` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
-| SLVT share | at most 25% of cells | lane 21.7% placed, 18.9% routed; top 9.2% placed | `lane-final-3`, `top-place-3` |
+| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-4`, `top-place-3` |
 | Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.6 to -1.5 ps at SS, +3.8 to +24.4 ps at FF; not measured on routed databases | `top-final-9` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-3`, `top-final-9` |
-| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 652 or 653 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
-| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-3`, `top-cts-scan` |
-| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-3` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-3` sign-off |
-| Size | about 24,000 per lane, 16,000 in the top | lane 31,614 synthesized cells, 34,815 placed after routing; top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-3`, `top-place-6`, `top-final-9` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-4`, `top-final-9` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-4`, `top-cts-scan` |
+| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-4`, `top-cts-scan` |
+| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-4`, `lane-final-3` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-4` sign-off |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 35,067 placed after routing; top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-4`, `top-place-6`, `top-final-9` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
-| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-3` sign-off, `coverage-32f3949` |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-3` sign-off |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-4` sign-off, `coverage-32f3949` |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-4` sign-off |
 | Flat timing, hold at FF across the levels | no negative slack | not run on routed databases | |
 
 ## Building
@@ -84,12 +83,14 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The lane's RTL comparison fails on the routed lane of `lane-final-3`:
-  96 registers of the aligner's 8b/10b path differ from the RTL in the
-  sign-off tool's proof. The RTL registered one value twice, and synthesis
-  kept one of the pair. Commit 56ea5c7 removes the duplicate; the check
-  passes on its synthesized lane, and the lane is being laid out again
-  with it (record *Lane through routing*).
+- The lane's clock check fails: slew reaches 94.8 ps against 60 ps at nine
+  register clock pins, because the repair hook hangs the clock pins of two
+  table macros on the same register leaf, 24 um apart (run `lane-final-4`,
+  record *Lane through routing*). The hook has to spread the SRAM clock
+  pins over leaves. RTL freeze waits for the top's runs.
+- The top's tree and hold step used the views of `lane-final-3`, whose
+  insertion (190.7 to 241.2 ps at SS) differs from `lane-final-4`'s (166.8
+  to 257.5 ps); the top's taps have to be balanced again on the new views.
 - The top has no GDS: detailed routing of `top-final-9` had not finished
   when these figures were written. The top therefore has no full sign-off
   run, no IR drop, DRC or LVS result, and the own checks have not run on its
