@@ -87,26 +87,27 @@ The reference documents are the interface specification
   register clock pins, because the repair hook hangs the clock pins of two
   table macros on the same register leaf, 24 um apart (run `lane-final-4`,
   record *Lane through routing*). The hook has to spread the SRAM clock
-  pins over leaves. RTL freeze waits for the top's runs.
+  pins over leaves. RTL freeze waits for that and for the top's runs.
 - The top's tree and hold step used the views of `lane-final-3`, whose
   insertion (190.7 to 241.2 ps at SS) differs from `lane-final-4`'s (166.8
   to 257.5 ps); the top's taps have to be balanced again on the new views.
-- The top has no GDS: detailed routing of `top-final-9` had not finished
-  when these figures were written. The top therefore has no full sign-off
+- The top has no GDS: the first iteration of detailed routing in
+  `top-final-9` had not ended after 70 minutes, and the run was lost when
+  the machine stopped. The top therefore has no full sign-off
   run, no IR drop, DRC or LVS result, and the own checks have not run on its
   final database. The hold step after the tree adds about 7,000 buffers,
   mostly on scan hops between clock-gate branches that come 5 to 115 ps
   after the free-running registers at SS (record *Top clock tree*).
-- The partitions' registers after the top's tree are an estimate (-26.2 to
-  +31.0 ps of the top's mean); lane 7 reads +31.0 ps at FF. Port-register
-  arrival and flat timing with hold at FF across the levels (finding R12)
-  have not run on routed databases.
+- The partitions' registers after the top's tree are an estimate (-26.6 to
+  +24.4 ps of the top's mean in `top-final-9`). Port-register arrival and
+  flat timing with hold at FF across the levels (finding R12) have not run
+  on routed databases.
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired in a
   session of the fast corner alone (`make top-hold`), and the flow's own
   repair after global routing acts on setup only.
 - The top's own logic is 36,894 placed instances against the 16,000
-  estimate, and the lane 31,614 synthesized cells against 24,000 at the
+  estimate, and the lane 31,710 synthesized cells against 24,000 at the
   smallest accepted slot count. The reasons are in the record
   *PATTERN_SLOTS* in runs/.
 - The latency from a global transition to its flags at a lane's events is
