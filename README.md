@@ -92,8 +92,8 @@ The reference documents are the interface specification
   insertion (190.7 to 241.2 ps at SS) differs from `lane-final-4`'s (166.8
   to 257.5 ps); the top's taps have to be balanced again on the new views.
 - The top has no GDS: the first iteration of detailed routing in
-  `top-final-9` had not ended after 70 minutes, and the run was lost when
-  the machine stopped. The top therefore has no full sign-off
+  `top-final-9` had not ended after 70 minutes, and the run ended with the
+  session. The top therefore has no full sign-off
   run, no IR drop, DRC or LVS result, and the own checks have not run on its
   final database. The hold step after the tree adds about 7,000 buffers,
   mostly on scan hops between clock-gate branches that come 5 to 115 ps
