@@ -34,3 +34,4 @@ top-final-8,trg_top,e37a91c + hold target 10 ps,fast-corner hold and global rout
 top-final-9,trg_top,15460b5,global route (detailed routing started),-0.6 (global route),-0.6,+9.4 after the fast-corner hold step (6977 buffers),0,not run,,,band 35 um; die 716.42 x 199.26 um; placed -20.1 ps; lanes -26.6 to -1.5 ps SS and +3.8 to +24.4 ps FF of the top's mean (estimated)
 lane-final-4,trg_lane,56ea5c7,GDS,124.6 (flow final),0,0 (flow final tns),0,0 (router),,36807,aligner duplicate registers removed; 4222 hold buffers; insertion 166.8 to 257.5 ps SS
 lane-final-4-signoff,trg_lane,56ea5c7,full sign-off (signoff run -j 8 --record),117.6 (SS),0,9.0 (FF),0,0 (routing check); drc passed,4335 (cells) 2849 (macros),35067,rtl passes (pending row to remove); clocks fails: slew 94.8 ps at 9 pins (two SRAM clock pins on one leaf); IR 0.43%; own checks passed
+top-final-9-route,trg_top,15460b5,detailed routing (ended with the session in its first iteration after 70 minutes),,,,0 (global),not reached,,,six threads; no GDS
