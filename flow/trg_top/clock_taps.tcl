@@ -2,7 +2,8 @@
 
 # The tree builder puts the clock gates and the partitions on a tree of their
 # own, which reached them about 200 ps after the registers at the fast corner.
-# The gates are moved to the register tree's leaves. The partitions hang on a
+# The gates are moved to the register tree's leaves, and those whose branches
+# still land late are fed from the partitions' trunk. The partitions hang on a
 # trunk of their own along the band, each through a tap with delay buffers
 # that line its registers up with the top's mean arrival.
 
@@ -77,6 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_taps: [llength $flops] registers on the free-running tree"
+set ::free_pins [lmap entry $flops {string cat [[lindex $entry 0] getName] /CLK}]
 
 # Move each clock gate to the leaf net of its nearest free-running register
 set gates 0
@@ -125,6 +127,11 @@ proc mean_arrival {pins min_max} {
     set total [expr {$total + [arrival $pin $min_max]}]
   }
   return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Mean slow arrival of the free-running registers, where the gated branches are aimed
+proc free_mean {} {
+  return [mean_arrival $::free_pins max]
 }
 
 # Outputs of the free-running tree's buffers, with their slow arrival and place
@@ -217,7 +224,9 @@ proc view_insertion {corner} {
 }
 lassign [view_insertion slow] lane_min lane_max lane_insertion
 lassign [view_insertion fast] lane_min_fast lane_max_fast lane_insertion_fast
-set target [expr {$mean_slow - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
+# The gated branches are brought to the free-running mean below, so the top's
+# mean settles there: the tap target and the root delays count from it.
+set target [expr {[free_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
 puts [format "clock_taps: partition insertion %.1f to %.1f ps, tap target %.1f ps at the partition pin" $lane_min $lane_max $target]
 
 # Place a buffer of the trunk or a tap and join its input and output nets
@@ -287,6 +296,58 @@ foreach inst $lanes {
   lappend taps [list $inst $tap $feed 0]
 }
 
+# A gate whose branch lands more than half a delay step after the free-running
+# mean, even from the earliest feed of the register tree within reach, is fed
+# from the trunk instead: through a buffer of its own on the trunk's row below
+# the gate, and delay buffers at the gate that the passes below add. A gate's
+# own delay and its branch's buffers put such branches 5 to 115 ps after the
+# free-running registers (388 to 498 ps against 383 ps at SS in run
+# top-final-9), and scan hops from the free-running registers into them took
+# most of the fast corner's hold buffers. This comes ahead of the root delays,
+# so that they count with the gates off the register tree and on the trunk.
+estimate_parasitics -placement
+set mean_free [free_mean]
+set gate_feeds {}
+set gate_branches [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]
+  set late [expr {[mean_arrival $pins max] - $mean_free}]
+  if {$late <= $::env(CLOCK_DELAY_STEP) / 2.0} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lassign [location $pin] x y
+  # The stage whose output runs past the gate: the outermost one between the
+  # centre and the gate. The feed buffer stands on the trunk's row below the
+  # gate and drives the wire up to it.
+  set best -1
+  foreach stage $stages {
+    lassign $stage stage_x net
+    set reach [expr {abs($stage_x - $centre)}]
+    if {($stage_x - $centre) * ($x - $centre) >= 0 && $reach <= abs($x - $centre) && $reach > $best} {
+      set best $reach
+      set feed $net
+      set feed_x $stage_x
+    }
+  }
+  # One branch buffer at each stage carries its gates' feeds, so that the
+  # trunk takes one more input a stage: with the feeds on the trunk itself,
+  # the partitions' pins came 26 ps later (run top-gates-3)
+  if {![dict exists $gate_branches [$feed getName]]} {
+    set branch [add_clock_buffer "clock_gate_branch_[dict size $gate_branches]" $::env(CLOCK_TRUNK_CELL) $feed_x $trunk_y $feed]
+    dict set gate_branches [$feed getName] [output_net $branch]
+  }
+  set feed [dict get $gate_branches [$feed getName]]
+  set buffer [add_clock_buffer "clock_gate_feed_[llength $gate_feeds]" $::env(CLOCK_TAP_CELL) $x $trunk_y $feed]
+  $pin disconnect
+  $pin connect [output_net $buffer]
+  lappend gate_feeds [list $inst $buffer $pins 0]
+}
+puts [format "clock_taps: %d clock gates fed from the trunk through %d branch buffers, their branches having landed more than %.1f ps after the free-running mean of %.1f ps" [llength $gate_feeds] [dict size $gate_branches] [expr {$::env(CLOCK_DELAY_STEP) / 2.0}] $mean_free]
+
 # The trunk reaches the outer partitions' taps later than the target that the
 # top's mean sets, and taps can only add delay. Where it does, delay the top's
 # own register tree at its root, a buffer at a time, until the target lies
@@ -325,7 +386,7 @@ while {$target < $wanted && $root_delays < $::env(CLOCK_ROOT_MAX_DELAYS)} {
   }
   incr root_delays
   estimate_parasitics -placement
-  set target [expr {[register_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
+  set target [expr {[free_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
 }
 if {$target < $wanted} {
   utl::error FLW 932 [format "Register tree root delayed by %d buffers and the tap target %.1f ps is still before %.1f ps" $root_delays $target $wanted]
@@ -342,11 +403,38 @@ foreach inst [$block getInsts] {
 set mean_fast [expr {$total_fast / $count}]
 puts [format "clock_taps: latest partition pin %.1f ps without delays; register tree root delayed by %d buffers; mean register arrival %.1f ps slow, %.1f ps fast; tap target %.1f ps" $latest $root_delays $mean_slow $mean_fast $target]
 
-# Add delay buffers ahead of each tap until its partition's registers meet the mean
+# Add delay buffers ahead of each tap until its partition's registers meet the
+# mean, and ahead of each gate's feed until its branch meets the free-running mean
 for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   estimate_parasitics -placement
   set changed 0
   set updated {}
+  set target [expr {[register_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
+  set mean_free [free_mean]
+  set gates_updated {}
+  # Delay buffers stand at the gate, ahead of its clock pin, and drive short
+  # wires, so that a step's delay is near CLOCK_DELAY_STEP: a pass adds as many
+  # whole steps as the branch is short, and at least one.
+  foreach entry $gate_feeds {
+    lassign $entry inst buffer pins delays
+    set short [expr {$mean_free - [mean_arrival $pins max]}]
+    if {$short > $::env(CLOCK_DELAY_STEP) / 2.0} {
+      set add [expr {max(1, int($short / $::env(CLOCK_DELAY_STEP)))}]
+      set input [$inst findITerm CLK]
+      set net [$input getNet]
+      lassign [location $input] x y
+      for {set count 0} {$count < $add} {incr count} {
+        set delay [add_clock_buffer "[$buffer getName]_delay_$delays" $::env(CLOCK_TAP_CELL) $x $y $net]
+        set net [output_net $delay]
+        incr delays
+      }
+      $input disconnect
+      $input connect $net
+      incr changed
+    }
+    lappend gates_updated [list $inst $buffer $pins $delays]
+  }
+  set gate_feeds $gates_updated
   foreach entry $taps {
     lassign $entry inst tap feed delays
     set measured [arrival "[$inst getName]/clk" max]
@@ -401,8 +489,33 @@ while {$removed > 0} {
 }
 puts "clock_taps: removed $total_removed clock buffers without loads"
 
-# Report where each partition's registers sit against the top's mean
+# Report where each partition's registers and each gated branch sit against the top's mean
 estimate_parasitics -placement
+set gated {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gated [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max]
+  }
+}
+set gated [lsort -real $gated]
+set mean_free [free_mean]
+set off_mean [llength [lmap mean $gated {expr {abs($mean - $mean_free) > 30 ? $mean : [continue]}}]]
+set feed_delays 0
+foreach entry $gate_feeds {
+  incr feed_delays [lindex $entry 3]
+}
+puts [format "clock_taps: after the taps, free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off; %d gates fed from the trunk with %d delay buffers" $mean_free [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated] [llength $gate_feeds] $feed_delays]
+set mean_slow [register_mean]
+set total_fast 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set total_fast [expr {$total_fast + [arrival "[$inst getName]/CLK" min]}]
+    incr count
+  }
+}
+set mean_fast [expr {$total_fast / $count}]
+puts [format "clock_taps: mean register arrival %.1f ps slow, %.1f ps fast, after the taps" $mean_slow $mean_fast]
 foreach inst $lanes {
   set pin "[$inst getName]/clk"
   set slow [expr {[arrival $pin max] + $lane_insertion - $mean_slow}]

@@ -85,7 +85,10 @@ export CLOCK_TAP_PASSES = 12
 # is delayed at its root until the target lies CLOCK_TAP_LEAD ps before the latest partition (at
 # most so many buffers). The partitions' registers sit 16 to 28 ps later against the top's mean
 # at FF than at SS (runs top-final-2 and -3), so taps aim CLOCK_TAP_BIAS ps before the mean at SS.
-export CLOCK_TAP_LEAD = 0
+# A negative lead leaves the latest partition room for a delay buffer: at 0, with the gates fed
+# from the trunk, the east partition kept no delay and ended 31.8 ps after the mean at FF
+# (run top-gates-2).
+export CLOCK_TAP_LEAD = -10
 export CLOCK_TAP_BIAS = 12
 export CLOCK_ROOT_MAX_DELAYS = 10
 # Clock gates take their feed from the register tree within this distance (um). At 40 um the
@@ -105,6 +108,8 @@ export HOLD_SLACK_MARGIN = -1000
 # 10 ps: at 20 ps the hold step added about 7,000 buffers, most on scan hops between neighbours
 # whose slack at FF is 10 to 20 ps, and global routing overflowed around the global sequencer
 export HOLD_FAST_MARGIN = 10
+# Hold target of the ECO on the routed top (eco.tcl), on extracted parasitics at FF
+export TOP_ECO_HOLD_MARGIN = 5
 
 # GDS: the lane's own layout goes into the top's
 LANE_GDS ?= $(PROJECT_DIR)/build/trg_lane/results/asap7/trg_lane/base/6_final.gds
