@@ -35,3 +35,7 @@ top-final-9,trg_top,15460b5,global route (detailed routing started),-0.6 (global
 lane-final-4,trg_lane,56ea5c7,GDS,124.6 (flow final),0,0 (flow final tns),0,0 (router),,36807,aligner duplicate registers removed; 4222 hold buffers; insertion 166.8 to 257.5 ps SS
 lane-final-4-signoff,trg_lane,56ea5c7,full sign-off (signoff run -j 8 --record),117.6 (SS),0,9.0 (FF),0,0 (routing check); drc passed,4335 (cells) 2849 (macros),35067,rtl passes (pending row to remove); clocks fails: slew 94.8 ps at 9 pins (two SRAM clock pins on one leaf); IR 0.43%; own checks passed
 top-final-9-route,trg_top,15460b5,detailed routing (ended with the session in its first iteration after 70 minutes),,,,0 (global),not reached,,,six threads; no GDS
+top-gates-1,trg_top,b99e558 + gates fed from the trunk (first form),clock tree and fast-corner hold step on top-final-9's placement with lane-final-4's views,,,+4.9 after the fast-corner hold step (5193 buffers; -123.4 before at 5049 endpoints),not run,not run,,,gated branches 497 to 536 ps against a free mean of 523 ps at SS; 636 delay buffers; lane 7 +11.1 ps SS and +33.0 ps FF of the top's mean
+top-gates-2,trg_top,b99e558 + feed buffers on the trunk row and delays at the gate,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,gated 508.5 to 535.5 ps against 523.4 ps; lanes -25.7 to +5.3 ps SS and +3.1 to +31.8 ps FF (lane 7 over 30 ps at FF with no delay buffer)
+top-gates-3,trg_top,b99e558 + root delays leave 10 ps,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,7 root delays; latest partition pin 317.3 ps against 290.9 without gate feeds (the feeds slow the trunk); lanes -25.7 to -10.1 ps SS and +3.0 to +19.3 ps FF
+top-gates-4,trg_top,dbb05c1,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,one branch buffer per trunk stage carries the gate feeds: 6 root delays; latest partition pin 294.0 ps; gated 534.4 to 561.0 ps against 549.0 ps; lanes -24.5 to -9.2 ps SS and +10.9 to +19.6 ps FF; 680 gate delay buffers

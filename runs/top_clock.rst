@@ -282,3 +282,50 @@ are late, and added 6,977 buffers. Global routing converged this time::
 Setup after global routing and the flow's setup repair is -0.6 ps on one
 endpoint. The flow's two-corner hold figure (-219 ps) is the AXI clock's
 latency error and is not repaired there. Detailed routing has started.
+
+Clock gates fed from the trunk
+------------------------------
+
+The gates' branches were the cause of most hold buffers: a gate and its
+branch's buffers add more delay than any feed of the register tree within
+reach can make up, and the root delays that the outer partitions call for
+move the whole register tree, gates included. Four scratch runs built the
+tree again on the placement of ``top-final-9`` with the views of
+``lane-final-4`` (three threads, clock tree step only unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``top-gates-1``
+     - a gate whose branch lands more than 15 ps after the free-running
+       mean is fed from the nearest trunk stage through a buffer at the
+       gate, padded a delay buffer a pass
+     - gated means 497 to 536 ps against 523 ps; the fast-corner hold step
+       found 5,049 endpoints (worst -123.4 ps, against 6,266 and -204.3 ps
+       in ``top-final-9``) and added 5,193 buffers, 4,247 of them on scan
+       inputs (6,040 in ``top-final-9``); lane 7 at +33.0 ps of the mean at
+       FF, since the feeds' wires slowed the trunk
+   * - ``top-gates-2``
+     - feed buffer on the trunk's row below the gate, delays at the gate,
+       as many whole steps a pass as the branch is short
+     - gated 508.5 to 535.5 ps against 523.4 ps; lanes -25.7 to +5.3 ps at
+       SS and +3.1 to +31.8 ps at FF: lane 7 had no delay buffer to shed
+   * - ``top-gates-3``
+     - gates fed ahead of the root delays, which now leave the latest
+       partition 10 ps of room (``CLOCK_TAP_LEAD = -10``)
+     - lanes -25.7 to -10.1 ps at SS and +3.0 to +19.3 ps at FF, but seven
+       root delays: the latest partition pin came at 317.3 ps against
+       290.9 ps without the feeds on the trunk
+   * - ``top-gates-4``
+     - one branch buffer at each trunk stage carries its gates' feeds
+     - six root delays, latest partition pin 294.0 ps; gated means 534.4
+       to 561.0 ps against a free-running mean of 549.0 ps, none more than
+       30 ps off; lanes -24.5 to -9.2 ps at SS and +10.9 to +19.6 ps at FF;
+       680 delay buffers ahead of the gates
+
+The clock-tree figures are the script's own estimate from placement
+parasitics. ``top-gates-4``'s form is committed (dbb05c1) and is the tree of
+the next full run, ``top-final-10``.
