@@ -59,18 +59,9 @@ lane-gp: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_FLOW) place
 
-# Lane through the clock tree, routing, the ECO on the routed database, fill and GDS
+# Lane through the clock tree, routing, fill and GDS
 lane-final: lane-place
-	$(LANE_FLOW) route
-	test $(LANE_RESULTS)/5_4_eco.done -nt $(LANE_RESULTS)/5_3_fillcell.odb || $(MAKE) lane-eco
 	$(LANE_FLOW) finish
-
-# ECO on the routed lane: no clock leaf drives more than one SRAM clock pin; it rewrites 5_route.odb
-lane-eco:
-	rm -f $(LANE_RESULTS)/5_4_eco.done
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q '^lane_eco: written' $(BUILD)/trg_lane/logs/asap7/trg_lane/base/5_4_eco.log
-	touch $(LANE_RESULTS)/5_4_eco.done
 
 # Hold the placed lane to the floorplan and scan targets
 lane-check:
@@ -132,8 +123,6 @@ top-place: top-synth
 top-final: top-place
 	$(TOP_FLOW) cts
 	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
-	$(TOP_FLOW) route
-	test $(TOP_RESULTS)/5_4_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb || $(MAKE) top-eco
 	$(TOP_FLOW) finish
 
 # Hold repair of the top after its tree, with the fast corner alone loaded; it rewrites 4_cts.odb
@@ -142,13 +131,6 @@ top-hold:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=BC
 	grep -q '^hold_fast: after repair' $(TOP_LOGS)/4_2_hold_fast.log
 	touch $(TOP_RESULTS)/4_2_hold_fast.done
-
-# ECO on the routed top: hold at the fast corner alone on extracted parasitics; it rewrites 5_route.odb
-top-eco:
-	rm -f $(TOP_RESULTS)/5_4_eco.done
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS=BC
-	grep -q '^top_eco: written' $(TOP_LOGS)/5_4_eco.log
-	touch $(TOP_RESULTS)/5_4_eco.done
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \

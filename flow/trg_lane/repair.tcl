@@ -27,6 +27,10 @@ proc free_running {net root} {
 }
 
 # Hang each SRAM clock pin on the free-running leaf net of the nearest register
+# whose leaf carries no other SRAM clock pin. An SRAM clock pin takes 25 fF:
+# two table macros 24 um apart on one BUFx8 leaf with nine registers gave
+# 94.8 ps of clock slew at TT against the 60 ps limit (run lane-final-4).
+set sram_leaves [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set pin [[$block findInst $name] findITerm clk]
@@ -38,11 +42,16 @@ foreach entry $::sram_clock_pins {
     lassign [$clock getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance >= 0 && $distance >= $best_distance} continue
+    if {[dict exists $sram_leaves [[$clock getNet] getName]]} continue
     if {![free_running [$clock getNet] $root]} continue
     set best_distance $distance
     set leaf [$clock getNet]
   }
+  if {$best_distance < 0} {
+    utl::error FLW 921 "No free-running register leaf without an SRAM clock pin for $name"
+  }
   $pin connect $leaf
+  dict set sram_leaves [$leaf getName] $name
   puts "Clocked $name from [$leaf getName], [format %.1f [expr {$best_distance / $dbu}]] um away"
 }
 

@@ -108,8 +108,6 @@ export HOLD_SLACK_MARGIN = -1000
 # 10 ps: at 20 ps the hold step added about 7,000 buffers, most on scan hops between neighbours
 # whose slack at FF is 10 to 20 ps, and global routing overflowed around the global sequencer
 export HOLD_FAST_MARGIN = 10
-# Hold target of the ECO on the routed top (eco.tcl), on extracted parasitics at FF
-export TOP_ECO_HOLD_MARGIN = 5
 
 # GDS: the lane's own layout goes into the top's
 LANE_GDS ?= $(PROJECT_DIR)/build/trg_lane/results/asap7/trg_lane/base/6_final.gds
