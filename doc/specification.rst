@@ -585,19 +585,26 @@ mean of the free-running registers. The trunk is a chain of buffers every
 stage. The partition's insertion delay is taken midway between its earliest
 and latest register in its slow view.
 
+A gate fed from a leaf adds its own branch on top of the leaf's arrival,
+so most gated branches land after the free-running registers (5 to 115 ps
+at SS in the first full runs), and scan hops into them were the main
+source of hold buffers. A gate whose branch still lands more than half a
+delay step after the free-running mean is therefore fed from the trunk: a
+branch buffer at each trunk stage carries the feed buffers, one on the
+trunk's row below each such gate, and delay buffers at the gate bring its
+branch to the free-running mean.
+
 A tap can only add delay, and the trunk reaches the outer partitions later
 than the top's register tree would put the target. The script therefore
 delays the register tree at its root, a buffer at a time, until the target
-lies no earlier than the latest partition's pin. It then adds one delay
+lies 10 ps after the latest partition's pin. It then adds one delay
 buffer a pass ahead of each tap while the pin is more than half a buffer
-before the target. The partitions' registers sit 16 to 28 ps later against
-the top's mean at FF than at SS, because the lane's own tree scales less
-between the corners than the top's, so the target lies 12 ps before the mean
-at SS. The run records give the figures at both corners.
-
-The gates' own branches still land after the free-running registers (5 to
-115 ps at SS), because a gate fed from a leaf adds its own branch on top.
-Scan hops between branches are the main source of hold buffers.
+before the target, and delay buffers ahead of each trunk-fed gate while its
+branch is short of the free-running mean. The partitions' registers sit 16
+to 28 ps later against the top's mean at FF than at SS, because the lane's
+own tree scales less between the corners than the top's, so the target lies
+12 ps before the mean at SS. The run records give the figures at both
+corners.
 
 Hold is repaired after the tree in a session of the fast corner alone. With
 both corners in one session, the generated AXI clock takes the slow

@@ -182,3 +182,30 @@ before), gatesim and equivalence. The own checks passed on its databases:
 floorplan and scan (53.4% placed, 56.6% routed, SLVT 21.1% placed and
 18.3% routed, four chains of 650 or 651 flops), scan shift, the four-state
 reset simulation and the withdrawn-macro check.
+
+An ECO on the routed lane, and the hook
+---------------------------------------
+
+A scripted ECO on the routed database of ``lane-final-4`` moved the clock
+pin of table macro 1 from ``clknet_leaf_99_clk_regs`` to the nearest
+free-running leaf without an SRAM pin (``clknet_leaf_100_clk_regs``, 13.3
+um from that leaf's register), took the two nets' wires off and routed
+again on four threads, with the other wires kept (total wire length
+210,864 um before and after)::
+
+    [INFO DRT-0199]   Number of violations = 318.     (iteration 0, filler cells in)
+    Metal Spacing      123    188      0              (M1, M2, M3)
+    [INFO DRT-0199]   Number of violations = 310.     (iteration 1, 25 minutes)
+
+With the filler cells taken out before the route, the first iteration
+showed the same counts as far as it ran (228 at 60%). The router was not
+mending them, the cause was not found, and each iteration walks the whole
+lane (about 25 minutes on four threads), so the ECO was dropped. The fix
+went into the repair hook instead: each SRAM clock pin goes to the nearest
+free-running register leaf that carries no other SRAM clock pin, and the
+lane is routed again from the tree as ``lane-final-5`` (commit ad733f3).
+Before the fix, a session at TT on the sign-off's extracted parasitics read
+these slews on that leaf: table 1's clock pin 76.8 ps and table 0's 62.7
+ps with the stock BUFx8; a BUFx16f or a BUFx24 there still left 72.6 and
+68.9 ps at the far register, since the wire to the two 25 fF pins sets most
+of it.
