@@ -566,7 +566,8 @@ Clock tree
 ----------
 
 The partition tree starts at the ``clk`` pin at the north centre, and the SRAM
-clock pins hang on the register tree. The top runs a trunk along the band from
+clock pins hang on the register tree, each on the nearest free-running leaf
+that carries no other SRAM clock pin. The top runs a trunk along the band from
 its own ``clk`` pin at the north centre, with a tap at each partition's clock
 pin. Each tap is balanced against the insertion delay of the partition taken
 from its timing view, so that the top's port registers and the lanes' port
