@@ -537,10 +537,15 @@ micrometre added to the lane width adds about 8 um to the die width. The
 larger lane makes the die about 11 um wider than the first estimate of 705 um.
 The channels stay 1.49 um below the 12 um limit, and the macro halo leaves
 them without rows. The band was first 25 um, as estimated for 16,000 cells.
-The top's own logic placed at 36,894 instances, which filled 80.6% of the
-band's rows, and with the hold buffers after the tree global routing
-overflowed around the global sequencer. The 35 um band puts the same cells
-at about 59% of its rows.
+The top's own logic placed at 36,894 instances, and with the hold buffers
+after the tree global routing overflowed around the global sequencer. The
+band's rows are not full: the floorplan check on the placement of run
+top-final-9 reads 20.8% of the 35 um band (5,207 of 25,025 um2), which puts
+the same cells at about 29% of the 25 um band. The flow's own utilization
+(76.5% with the 35 um band, 80.6% with the 25 um band) counts the
+partitions. The logic gathers at the band's centre, where it reaches 60 to
+77% in 20 by 5 um windows after the hold step, while the band's ends stay
+nearly empty.
 
 Power grid
 ----------

@@ -30,7 +30,7 @@ lane-final-3-signoff,trg_lane,f3996e5,full sign-off (signoff run -j 6 --record),
 top-final-5,trg_top,121e4c7,clock tree and fast-corner hold; global route stopped with overflow,,,+19.9 after the hold step (6986 buffers),2892 (10th congestion iteration),not run,,,gates fed within 100 um: branches 389 to 481 ps; 6376 hold buffers on scan inputs
 top-final-6,trg_top,121e4c7 + scratch chain reorder,fast-corner hold and global route (stopped),,,+19.9 after the hold step (5241 buffers),24713 (10th congestion iteration),not run,,,chains reordered by clock branch after the tree: 2127 hops between branches down to 205 but each chain crossed its stripe once per branch; dropped
 top-final-7,trg_top,121e4c7 + delay cells allowed,fast-corner hold (stopped at global route),,,+19.9 after the hold step (6986 buffers),not read,not run,,,delay cells allowed in the hold step: repair still chose the same buffers; dropped
-top-final-8,trg_top,e37a91c + hold target 10 ps,fast-corner hold and global route (stopped),,,+9.8 after the hold step (4428 buffers),988 to 2230 (iterations 10 to 25; not converging),not run,,,band of 25 um at 80.6% of its free rows
+top-final-8,trg_top,e37a91c + hold target 10 ps,fast-corner hold and global route (stopped),,,+9.8 after the hold step (4428 buffers),988 to 2230 (iterations 10 to 25; not converging),not run,,,band of 25 um; the flow's utilization 80.6% counts the partitions (the band's rows about 29% full)
 top-final-9,trg_top,15460b5,global route (detailed routing started),-0.6 (global route),-0.6,+9.4 after the fast-corner hold step (6977 buffers),0,not run,,,band 35 um; die 716.42 x 199.26 um; placed -20.1 ps; lanes -26.6 to -1.5 ps SS and +3.8 to +24.4 ps FF of the top's mean (estimated)
 lane-final-4,trg_lane,56ea5c7,GDS,124.6 (flow final),0,0 (flow final tns),0,0 (router),,36807,aligner duplicate registers removed; 4222 hold buffers; insertion 166.8 to 257.5 ps SS
 lane-final-4-signoff,trg_lane,56ea5c7,full sign-off (signoff run -j 8 --record),117.6 (SS),0,9.0 (FF),0,0 (routing check); drc passed,4335 (cells) 2849 (macros),35067,rtl passes (pending row to remove); clocks fails: slew 94.8 ps at 9 pins (two SRAM clock pins on one leaf); IR 0.43%; own checks passed

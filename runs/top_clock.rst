@@ -248,10 +248,12 @@ overflow at each fifth congestion iteration::
 
 After 30 iterations the router took the non-default rules off the clock
 nets and began again, and the run was stopped. The band of 25 um that
-the first estimate gave holds the top's own logic at 80.6% of its free
-rows (36,894 instances against the 16,000 estimate), since the channels
-between partitions have no rows. The band is now 35 um tall, which puts
-the same cells at about 59%.
+the first estimate gave holds the top's own logic (36,894 instances
+against the 16,000 estimate); the band is now 35 um tall. (This record
+first said the logic filled 80.6% of the band's rows and would fill about
+59% of the taller band. That was the flow's utilization, which counts the
+partitions: the floorplan check reads the band's rows 20.8% full on the
+placement of ``top-final-9``, about 29% for the 25 um band.)
 
 Global routing without overflow
 -------------------------------

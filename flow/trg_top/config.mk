@@ -40,9 +40,9 @@ export FEED_ROWS_HEIGHT = 2.16
 export LANE_CHANNEL = 10
 # Partition pitch grid in database units (0.576 um, common to the M1 to M7 tracks)
 export PARTITION_GRID = 576
-# 35 um: with the 25 um band of the first estimate, the top's own logic (36,894 instances against
-# the 16,000 estimate) filled 80.6% of the free rows, and global routing overflowed in the band
-# with 4,428 hold buffers in (run top-final-8)
+# 35 um: with the 25 um band of the first estimate, global routing overflowed around the global
+# sequencer with 4,428 hold buffers in (run top-final-8). The band is not full (20.8% of its rows
+# at 35 um in top-final-9's placement): the logic gathers at its centre.
 export BAND_HEIGHT = 35
 export CENTRE_PIN_SPAN = 80
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
@@ -58,7 +58,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The band's rows hold the top's cells at about 21%, but the placer packs them at its centre to the
+# target density, and the hold and repair buffers then bring 20 by 5 um windows there to 60 to 77%
+# (top-final-9), where detailed routing met 25,519 violations in its first iteration. A lower
+# target spreads the centre towards the band's empty ends.
+export PLACE_DENSITY = 0.45
 export PORT_REGISTER_ROWS = 4
 # Gather centre registers: every second row from the band's middle, one column of this width per lane
 export CENTRE_REGISTER_ROWS = 8
