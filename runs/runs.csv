@@ -40,3 +40,4 @@ top-gates-2,trg_top,b99e558 + feed buffers on the trunk row and delays at the ga
 top-gates-3,trg_top,b99e558 + root delays leave 10 ps,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,7 root delays; latest partition pin 317.3 ps against 290.9 without gate feeds (the feeds slow the trunk); lanes -25.7 to -10.1 ps SS and +3.0 to +19.3 ps FF
 top-gates-4,trg_top,dbb05c1,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,one branch buffer per trunk stage carries the gate feeds: 6 root delays; latest partition pin 294.0 ps; gated 534.4 to 561.0 ps against 549.0 ps; lanes -24.5 to -9.2 ps SS and +10.9 to +19.6 ps FF; 680 gate delay buffers
 lane-final-5,trg_lane,ad733f3,GDS (from the tree; synthesis and placement of lane-final-4),116.8 (flow final),0,6.9 (flow final),0,0 (router; 12693 2433 1823 71 14 11 11 7 7 0 over ten iterations),,36739,one SRAM clock pin per leaf; 4170 hold buffers; insertion 166.5 to 237.3 ps SS and 102.9 to 146.2 ps FF; worst clock-pin slew 50.2 ps at TT on the flow's own extraction (scratch session)
+lane-final-5-signoff,trg_lane,ad733f3,full sign-off (signoff run -j 8 --record): SIGNOFF PASS,110.7 (SS),0,8.7 (FF),0,0 (routing check); drc passed,4330 (cells) 2849 (macros),36739,27 checks pass; clock slew 49.7 ps (at most 60); port skew 16.5 ps SS; IR 0.43%; power 28.69 mW; coverage 99.6/99.3%; mutants 27/30 and 20/20

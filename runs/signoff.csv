@@ -1,15 +1,15 @@
 name,figure,value
 trg_lane,bench_lane_words_per_cycle,1
 trg_lane,bench_trigger_latency_cycles,11
-trg_lane,cell_area_um2,4334.72
+trg_lane,cell_area_um2,4329.76
 trg_lane,core_area_um2,12774.4
 trg_lane,die_area_um2,12774.4
 trg_lane,excepted_endpoints,0
 trg_lane,exceptions,2
-trg_lane,hold_slack_ns,0.009048
+trg_lane,hold_slack_ns,0.008667
 trg_lane,period_ns,1.25
-trg_lane,power_mw,28.6926
-trg_lane,setup_slack_ns,0.117565
+trg_lane,power_mw,28.6928
+trg_lane,setup_slack_ns,0.110716
 trg_lane,synth_cells,31710
 trg_lane,timed_endpoints,11512
-trg_lane,wire_length_um,210857
+trg_lane,wire_length_um,211133
