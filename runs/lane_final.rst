@@ -209,3 +209,40 @@ these slews on that leaf: table 1's clock pin 76.8 ps and table 0's 62.7
 ps with the stock BUFx8; a BUFx16f or a BUFx24 there still left 72.6 and
 68.9 ps at the far register, since the wire to the two 25 fF pins sets most
 of it.
+
+Sixth run: one SRAM clock pin per leaf
+--------------------------------------
+
+Run ``lane-final-5`` (commit ad733f3) took the placement of
+``lane-final-4`` (synthesis and placement are unchanged, since neither the
+RTL nor their settings changed) from the tree to GDS on eight threads. The
+hook hung the five SRAM clock pins on five leaves::
+
+    Clocked u_sequencer/g_table\[0\].u_table/u_macro from clknet_leaf_99_clk_regs, 9.5 um away
+    Clocked u_sequencer/g_table\[1\].u_table/u_macro from clknet_leaf_100_clk_regs, 13.3 um away
+
+Detailed routing ended clean after ten iterations (12,693, 2,433, 1,823,
+71, 14, 11, 11, 7, 7, 0), with 4,170 hold buffers; the flow's final report
+reads +116.8 ps setup and +6.9 ps hold. The clock insertion from its views
+is 166.5 to 237.3 ps at SS and 102.9 to 146.2 ps at FF.
+
+``signoff run signoff/trg_lane.toml -j 8 --record`` passed::
+
+    PASS  clocks       10 of 10 items passed
+          slew/func/TT: 49.661 ps (at most 60), u_sequencer/threshold_event[2]$_SDFF_PN0_/CLK; 0 of 2602 pins over
+          port_skew/func/SS/core_clk: 0.016493 ns (at most 0.0625); 0 of 220 port registers over
+    PASS  ir           drop/VSS: 0.43171 % (at most 1), 3.02 mV at u_sequencer/g_table[0].u_table/u_macro
+    figures: ... cell_area_um2=4329.8 wire_length_um=2.1113e+05 power_mw=28.693 period_ns=1.25 setup_slack_ns=0.11072 hold_slack_ns=0.008667 ...
+    SIGNOFF PASS trg_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The pending list is empty. Coverage is 99.6% of lines and 99.3% of
+branches, and the mutants 27 of 30 and 20 of 20 (survivors 9, 12 and 27 as
+before). The IR figure rests on the SRAMs' stated powers of 2 and 4 mW
+and on the abstract SRAM views, so it is an estimate.
+
+The project's own checks on this run's databases passed: the floorplan and
+scan check (53.4% placed, 56.6% after routing, SLVT 21.1% placed and 18.3%
+routed, four chains of 650 or 651 flops), the scan shift through the four
+chains on the final netlist (``make scan-shift NETLIST_LEVELS=trg_lane``),
+the four-state reset simulation (``make xcheck NETLIST_LEVELS=trg_lane``)
+and the withdrawn-macro check over the lane's netlists, views and GDS.
