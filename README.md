@@ -11,20 +11,19 @@ macros, hardened once and placed eight times) and the top `trg_top`.
 
 ![Routed trg_lane](doc/lane_layout.jpg)
 
-The picture is the routed `trg_lane` of run `lane-final-3` (commit
-341531f, drawn by `make lane-image`), 79.92 by 159.84 um: the capture macro
+The picture is the routed `trg_lane` of run `lane-final-5` (commit
+ad733f3, drawn by `make lane-image`), 79.92 by 159.84 um: the capture macro
 on the west edge, the four table macros on the east edge, and the cells
 coloured by unit from the lane pins at the south to the port registers at
 the north (aligner, decoder, matcher, sequencer beside the table column,
 registers, capture).
 
-**Status: not signed off.** The RTL is complete and passes its testbench,
-mutants and coverage at both levels. The lane is routed to GDS with its
-hand-off views (run `lane-final-4`, commit 56ea5c7), and its full sign-off
-run fails one check, clock slew at nine pins, which stands in
-`signoff/pending` with its cause. The top, with a
-35 um band, is through its clock tree, hold repair and global routing
-without overflow at -0.6 ps; it has no GDS yet and no full sign-off run.
+**Status: the lane is signed off; the top is not.** The RTL is complete
+and passes its testbench, mutants and coverage at both levels. The lane
+`trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
+commit ad733f3) and its full sign-off run ends in SIGNOFF PASS (27 checks),
+with an empty pending list. The top, with a 35 um band, is in detailed
+routing (run `top-final-9`); it has no GDS yet and no sign-off run.
 RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
