@@ -34,24 +34,24 @@ Figures are from the commit named in each row's run, listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-4` sign-off, bench `test=workload` |
-| Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-4` sign-off, bench `test=latency` |
+| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
+| Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -20.1 ps | `lane-place`, `top-final-9` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +117.6 ps (SS), hold +9.0 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-4` sign-off, `top-final-9` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-5` sign-off, `top-final-9` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
-| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-4` |
+| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
-| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-4`, `top-place-3` |
+| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
 | Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.6 to -1.5 ps at SS, +3.8 to +24.4 ps at FF; not measured on routed databases | `top-final-9` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-4`, `top-final-9` |
-| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-4`, `top-cts-scan` |
-| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-4`, `top-cts-scan` |
-| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-4`, `lane-final-3` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-4` sign-off |
-| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 35,067 placed after routing; top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-4`, `top-place-6`, `top-final-9` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-5`, `top-final-9` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
+| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
+| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-5` sign-off |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-5`, `top-place-6`, `top-final-9` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
-| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-4` sign-off, `coverage-32f3949` |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-4` sign-off |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-5` sign-off, `coverage-32f3949` |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-5` sign-off |
 | Flat timing, hold at FF across the levels | no negative slack | not run on routed databases | |
 
 ## Building
