@@ -331,3 +331,58 @@ tree again on the placement of ``top-final-9`` with the views of
 The clock-tree figures are the script's own estimate from placement
 parasitics. ``top-gates-4``'s form is committed (dbb05c1) and is the tree of
 the next full run, ``top-final-10``.
+
+Where the band is dense
+-----------------------
+
+Cell area over the placement of ``top-final-9`` (its global-route database,
+hold buffers in) in windows of 20 by 5 um: the band's rows are 20.8% full
+on the whole (5,207 of 25,025 um2 placed, by the floorplan check), but the
+logic sits between x = 140 and 600 um and reaches 60 to 77% in the upper
+rows between x = 340 and 480 um, while the windows above lanes 0 and 7 are
+empty. Rows from the band's top (per cent of each window)::
+
+    195.0   0 ... 0  3 14 14 14 11  3 35 18 33 35 37 37 37 23  0 ... 0
+    190.0   0 ... 0 22 32 32 33 32 39 60 42 67 73 71 73 72 48  0 ... 0
+    185.0   0 ... 0 22 26 37 32 39 36 49 31 57 63 71 77 66 36  1 ... 0
+
+Detailed routing of ``top-final-9``
+-----------------------------------
+
+The top's detailed routing was taken up again from ``top-final-9``'s global
+route on seven threads (``top-final-9-route-2``). The lane's abstract is
+unchanged by ``lane-final-5`` (the LEF files are equal), so the run stands
+for the present lane. The router's counts after each iteration::
+
+    [INFO DRT-0199]   Number of violations = 25519.    (iteration 0, 60 minutes)
+    [INFO DRT-0199]   Number of violations = 6660.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 5735.     (iteration 2)
+        Completing 40% with 4076 violations.           (iteration 3)
+
+The lane's router, by comparison, fell from 1,823 to 71 in its third
+iteration. At this pace the top has no GDS in this session.
+
+A full run with the gates on the trunk and a lower density
+----------------------------------------------------------
+
+Run ``top-final-10`` (commit ff761f1: gates fed from the trunk, target
+density 0.45, the views of ``lane-final-5``, eight threads) spread the
+centre: its densest 20 by 5 um windows read 36 to 53% after placement
+(SLVT 8.7%). Placement closed at -39.8 ps (-20.1 ps in ``top-final-9``)
+and the tree's setup repair at +5.0 ps. The tree::
+
+    clock_taps: 65 clock gates fed from the trunk through 4 branch buffers, ... free-running mean of 412.7 ps
+    clock_taps: latest partition pin 294.2 ps without delays; register tree root delayed by 5 buffers; ...
+    clock_taps: after the taps, free-running mean 526.5 ps slow; gated branches' means from 514.2 to 555.7 ps, 0 of 73 more than 30 ps off; 65 gates fed from the trunk with 601 delay buffers
+    clock_taps: gen_lane\[3\].u_lane registers -21.7 ps slow, +2.6 ps fast from the top's mean
+    clock_taps: gen_lane\[0\].u_lane registers -5.2 ps slow, +23.1 ps fast from the top's mean
+
+All lanes sit -21.9 to -5.2 ps at SS and +2.4 to +23.1 ps at FF of the
+top's mean in this estimate. The fast-corner hold step found 5,288
+endpoints (worst -153.4 ps) and added 6,080 buffers, against 6,977 in
+``top-final-9``: 4,395 on scan inputs, 753 on data inputs and 514 on other
+pins. The scan hops that remain cross between leaves of the register
+tree, not between gated and free-running branches. Global routing's
+repair began at -614 ps on 366 endpoints of the global sequencer's table
+reads (``top-final-9`` began at -527 ps on 212 and ended at +0.03 ps); it
+was still running when this record was written.
