@@ -22,9 +22,11 @@ registers, capture).
 and passes its testbench, mutants and coverage at both levels. The lane
 `trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
 commit ad733f3) and its full sign-off run ends in SIGNOFF PASS (27 checks),
-with an empty pending list. The top, with a 35 um band, is in detailed
-routing (run `top-final-9`); it has no GDS yet and no sign-off run.
-RTL freeze is not declared.
+with an empty pending list. The top, with a 35 um band, routes globally
+without overflow (run `top-final-9`), but its detailed routing converges
+slowly (25,519, 6,660 and 5,735 violations after its first three
+iterations of about an hour each), so it has no GDS and no sign-off run
+yet. RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
 [runs/](runs/). The lane's sign-off figures are in
@@ -43,7 +45,7 @@ Figures are from the commit named in each row's run, listed in
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
 | Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.6 to -1.5 ps at SS, +3.8 to +24.4 ps at FF; not measured on routed databases | `top-final-9` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, not detail-routed | `lane-final-5`, `top-final-9` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, 5,735 router violations after three detailed-routing iterations | `lane-final-5`, `top-final-9`, `top-final-9-route-2` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
@@ -82,25 +84,31 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The lane's clock check fails: slew reaches 94.8 ps against 60 ps at nine
-  register clock pins, because the repair hook hangs the clock pins of two
-  table macros on the same register leaf, 24 um apart (run `lane-final-4`,
-  record *Lane through routing*). The hook has to spread the SRAM clock
-  pins over leaves. RTL freeze waits for that and for the top's runs.
-- The top's tree and hold step used the views of `lane-final-3`, whose
-  insertion (190.7 to 241.2 ps at SS) differs from `lane-final-4`'s (166.8
-  to 257.5 ps); the top's taps have to be balanced again on the new views.
-- The top has no GDS: the first iteration of detailed routing in
-  `top-final-9` had not ended after 70 minutes, and the run ended with the
-  session. The top therefore has no full sign-off
-  run, no IR drop, DRC or LVS result, and the own checks have not run on its
-  final database. The hold step after the tree adds about 7,000 buffers,
-  mostly on scan hops between clock-gate branches that come 5 to 115 ps
-  after the free-running registers at SS (record *Top clock tree*).
-- The partitions' registers after the top's tree are an estimate (-26.6 to
-  +24.4 ps of the top's mean in `top-final-9`). Port-register arrival and
-  flat timing with hold at FF across the levels (finding R12) have not run
-  on routed databases.
+- The top has no GDS. Detailed routing of `top-final-9` stood at 4,076
+  violations 40% into its fourth iteration when these figures were taken
+  (record *Detailed routing of top-final-9*). The top therefore has no full
+  sign-off run, no IR drop, DRC or LVS result, and the own checks have not
+  run on its final database. The top's logic gathers at the band's centre
+  (60 to 77% of 20 by 5 um windows after the hold step, while the band's
+  rows are 20.8% full on the whole), which is where its router is expected
+  to struggle; the violation report of its first iteration has not been
+  read.
+- The committed top flow is newer than `top-final-9`: clock gates whose
+  branches land late are fed from the trunk, and the target density is
+  0.45. Run `top-final-10` on it spread the centre (36 to 53% of those
+  windows), put all 73 gated branches within 30 ps of the free-running
+  mean, and took 6,080 hold buffers against 6,977; it placed at -39.8 ps
+  (-20.1 ps in `top-final-9`), and its global-route repair began at -614 ps
+  on the global sequencer's table reads and had not ended at this commit.
+- `top-final-9`'s taps were balanced on the views of `lane-final-3`; the
+  signed-off lane's (`lane-final-5`) insertion midpoint is 14 ps earlier at
+  SS and 8 ps earlier at FF. The partitions' registers after the top's
+  tree are an estimate (-26.6 to +24.4 ps of the top's mean in
+  `top-final-9`, -21.9 to +23.1 ps in `top-final-10`). Port-register
+  arrival and flat timing with hold at FF across the levels (finding R12)
+  have not run on routed databases.
+- Most of the top's hold buffers sit on scan hops between leaves of its
+  register tree (4,395 of 6,080 in `top-final-10`).
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired in a
   session of the fast corner alone (`make top-hold`), and the flow's own
