@@ -125,9 +125,12 @@ top-final: top-place
 	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
 	$(TOP_FLOW) finish
 
-# Hold repair of the top after its tree, with the fast corner alone loaded; it rewrites 4_cts.odb
+# Hold repair of the top after its tree: the core clock's paths with both corners loaded, so that
+# setup at SS is kept, then the rest with the fast corner alone; each rewrites 4_cts.odb
 top-hold:
 	rm -f $(TOP_RESULTS)/4_2_hold_fast.done
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_core.tcl RUN_LOG_NAME_STEM=4_2_hold_core
+	grep -q '^hold_core: after repair' $(TOP_LOGS)/4_2_hold_core.log
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=BC
 	grep -q '^hold_fast: after repair' $(TOP_LOGS)/4_2_hold_fast.log
 	touch $(TOP_RESULTS)/4_2_hold_fast.done

@@ -386,3 +386,30 @@ tree, not between gated and free-running branches. Global routing's
 repair began at -614 ps on 366 endpoints of the global sequencer's table
 reads (``top-final-9`` began at -527 ps on 212 and ended at +0.03 ps); it
 was still running when this record was written.
+
+The hold step breaks setup
+--------------------------
+
+A session at SS alone on ``top-final-10``'s database after the hold step
+(placement parasitics, the clock wires on M5 as in the tree step) read
+-487.6 ps of setup, against +5.0 ps after the tree's repair. The worst
+path runs from lane 7's gather flags to a word of the global sequencer's
+table reads and carries six hold buffers (HB4xp67, 84 to 129 ps each at
+SS)::
+
+    gen_lane[7].u_lane_gather/flags[1]$_SDFF_PN0_/QN   599.11
+    hold16042/Y (HB4xp67_ASAP7_75t_R)                  683.55
+    hold11055/Y (HB4xp67_ASAP7_75t_R)                  820.81
+    ...
+    hold10329/Y (HB4xp67_ASAP7_75t_R)                 2190.12
+    u_global_sequencer.gen_evaluate[3].word[12]$_SDFF_PN0_/D   -487.64 slack (VIOLATED)
+
+The fast-corner hold step cannot see setup at SS, so it buffers the shared
+end of paths whose other start points are short at FF. The same step is
+the likely cause of the -527 ps at which ``top-final-9``'s global-route
+repair began. The hold step now runs in two sessions (``make top-hold``):
+the core clock's paths first, with both corners loaded so that the repair
+keeps setup at SS and the AXI clock's paths left out by false paths that
+live only in that session, then the rest with the fast corner alone. Run
+``top-final-11`` takes ``top-final-10``'s database after the tree through
+the new step and global routing.
