@@ -413,3 +413,36 @@ keeps setup at SS and the AXI clock's paths left out by false paths that
 live only in that session, then the rest with the fast corner alone. Run
 ``top-final-11`` takes ``top-final-10``'s database after the tree through
 the new step and global routing.
+
+Run ``top-final-11`` (commit of the two-session hold step) took
+``top-final-10``'s database after the tree through it. The first session
+(both corners, AXI paths left out, clock wires estimated at the platform's
+figure) found 5,222 endpoints and stopped at -76.8 ps with a warning that
+it could not repair them all within the margin; the fast-corner session
+then found 215 endpoints and ended at +9.9 ps. The database holds 5,893
+cells named ``hold*`` (5,662 in ``top-final-10``; the repair's own count
+of inserted buffers wraps in its table, so the cells were counted by
+name). Global routing's repair again began far negative (-534.5 ps on
+262 endpoints of the global sequencer), so the second session undid what
+the first one kept.
+
+The cause is skew that differs between the corners. At FF, on the
+database after the tree (placement parasitics, clock wires on M5), a
+gated arc register of the global sequencer launches at 275.7 ps through
+the trunk, its branch buffer, its feed and nine delay buffers, while the
+table-read register it feeds is clocked at 355.7 ps through the root
+delays and the register tree, whose last two stages take 45.3 and 63.7
+ps of mostly wire delay::
+
+    clock_gate_feed_46_delay_8/Y (BUFx4_ASAP7_75t_L)             220.08
+    u_global_sequencer.gen_arc[4].arc_register[5]$_DFF_P_/CLK     275.74
+    clkbuf_5_26_0_clk/Y (BUFx12_ASAP7_75t_L)                      291.45
+    clkbuf_leaf_99_clk/Y (BUFx8_ASAP7_75t_L)                      355.14
+    u_global_sequencer.gen_evaluate[0].word[5]$_SDFF_PN0_/D       -34.69 slack (VIOLATED)
+
+The delay chains are cell delay and shrink more from SS to FF than the
+register tree's wire-heavy stages, so branches lined up at SS come early at
+FF, and the data path between them then needs hold buffers that setup at
+SS cannot afford. The branches have to be lined up at both corners (or
+the chains built like the tree's stages) before the hold step can keep
+setup; that is the next change to the tree.
