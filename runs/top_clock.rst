@@ -414,7 +414,7 @@ live only in that session, then the rest with the fast corner alone. Run
 ``top-final-11`` takes ``top-final-10``'s database after the tree through
 the new step and global routing.
 
-Run ``top-final-11`` (commit of the two-session hold step) took
+Run ``top-final-11`` (commit 010e1f1, the two-session hold step) took
 ``top-final-10``'s database after the tree through it. The first session
 (both corners, AXI paths left out, clock wires estimated at the platform's
 figure) found 5,222 endpoints and stopped at -76.8 ps with a warning that
