@@ -446,3 +446,40 @@ FF, and the data path between them then needs hold buffers that setup at
 SS cannot afford. The branches have to be lined up at both corners (or
 the chains built like the tree's stages) before the hold step can keep
 setup; that is the next change to the tree.
+
+Smaller leaf clusters
+---------------------
+
+The tree step now also reports the gated branches at FF. On
+``top-final-10``'s placement it read them within 30 ps of the free-running
+mean at FF as well (261.1 to 291.6 ps against 279.9 ps, run
+``top-cluster-1``), so the late capture in the path above is the register
+tree's own spread, not the gates: arrivals of all 7,224 registers at FF
+and SS in sessions of one corner each (placement parasitics, clock wires on
+M5), 5th, 50th and 95th percentile and maximum, and of the global
+sequencer's 135 table-read registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Leaf clusters
+     - All registers, FF (ps)
+     - Table reads, FF (ps)
+     - All registers, SS (ps)
+   * - ``top-cluster-1``
+     - the builder's own
+     - 301.4 / 315.0 / 341.3, max 356.9
+     - 298.0 to 356.5
+     - 505.3 / 529.6 / 555.5, max 570.1
+   * - ``top-cluster-2``
+     - at most 10 sinks within 20 um
+     - 313.3 / 322.6 / 332.9, max 353.7
+     - 319.0 to 342.4
+     - 529.6 / 545.6 / 572.7, max 594.3
+
+Smaller clusters halve the spread at FF and narrow the table reads from
+58 to 23 ps, for about 16 ps more insertion at SS, with all gated
+branches and lanes still within 30 ps of the mean at both corners in the
+tree step's estimate. They are set for the next full run; their effect on
+the hold step has not been measured.

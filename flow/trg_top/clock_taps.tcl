@@ -505,6 +505,17 @@ foreach entry $gate_feeds {
   incr feed_delays [lindex $entry 3]
 }
 puts [format "clock_taps: after the taps, free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off; %d gates fed from the trunk with %d delay buffers" $mean_free [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated] [llength $gate_feeds] $feed_delays]
+# The same at the fast corner: branches lined up at SS need not be at FF
+set gated_fast {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gated_fast [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] min]
+  }
+}
+set gated_fast [lsort -real $gated_fast]
+set mean_free_fast [mean_arrival $::free_pins min]
+set off_fast [llength [lmap mean $gated_fast {expr {abs($mean - $mean_free_fast) > 30 ? $mean : [continue]}}]]
+puts [format "clock_taps: after the taps, free-running mean %.1f ps fast; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off" $mean_free_fast [lindex $gated_fast 0] [lindex $gated_fast end] $off_fast [llength $gated_fast]]
 set mean_slow [register_mean]
 set total_fast 0.0
 set count 0

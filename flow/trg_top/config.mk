@@ -76,7 +76,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Leave out the insertion delays: the tree builder would pad the clock gates' branches with
 # delay buffers. The gates and partitions are hung on the register tree after it is built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
+# Leaf clusters of at most 10 sinks within 20 um: with the builder's own sizes the free-running
+# registers spread over 301 to 341 ps at FF (5th to 95th percentile) and the global sequencer's
+# table-read registers up to 356.5 ps, which set hold against setup there; with these, 313 to 333
+# ps and at most 342.4 ps (runs top-cluster-1 and -2, on top-final-10's placement)
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 # Partition trunk and taps: a buffer every 60 um along the band, and taps padded one tap buffer
 # a pass (25 to 35 ps each at the slow corner, read in the scratch run top-dev-cts) while the
 # partition's pin is more than half a step before the target
