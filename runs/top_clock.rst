@@ -440,12 +440,13 @@ ps of mostly wire delay::
     clkbuf_leaf_99_clk/Y (BUFx8_ASAP7_75t_L)                      355.14
     u_global_sequencer.gen_evaluate[0].word[5]$_SDFF_PN0_/D       -34.69 slack (VIOLATED)
 
-The delay chains are cell delay and shrink more from SS to FF than the
-register tree's wire-heavy stages, so branches lined up at SS come early at
-FF, and the data path between them then needs hold buffers that setup at
-SS cannot afford. The branches have to be lined up at both corners (or
-the chains built like the tree's stages) before the hold step can keep
-setup; that is the next change to the tree.
+The data path between them then needs hold buffers that setup at SS
+cannot afford. This record first put the skew down to the delay chains
+shrinking more from SS to FF than the register tree's wire-heavy stages;
+the next record shows the gated branches within 30 ps of the free-running
+mean at FF as well, so the late capture is the register tree's own spread
+(the table-read register's leaf), and the next change is to the tree's
+leaf clusters.
 
 Smaller leaf clusters
 ---------------------

@@ -111,15 +111,18 @@ The reference documents are the interface specification
   register tree (4,395 of 6,080 in `top-final-10`).
 - The top's hold step breaks setup at SS: after it, a session at SS read
   -487.6 ps on the global sequencer's table reads (+5.0 ps before), and
-  global routing's repair began at -527 to -614 ps in every full run. The
-  cause is skew that differs between the corners: gated branches lined up
-  at SS through delay chains come about 80 ps early at FF against the
-  register tree's wire-heavy stages, so the hold repair buffers paths that
+  global routing's repair began at -527 to -614 ps in every full run. On
+  the worst such path at FF a gated arc register launches at 275.7 ps and
+  the table-read register it feeds is clocked at 355.7 ps, on a late leaf
+  of the register tree (the gated branches themselves sit within 30 ps of
+  the free-running mean at FF too), so hold repair buffers paths that
   setup cannot spare. Holding the step to setup in a two-corner session
   (`top-final-11`, commit 010e1f1, now in `make top-hold`) did not cure it,
   since the fast-corner session that follows repairs the rest without
-  seeing setup. The tree has to line the branches up at both corners
-  (record *The hold step breaks setup*).
+  seeing setup. Smaller leaf clusters (commit ff95502) halve the register
+  tree's spread at FF in the tree step (`top-cluster-2`); no full run has
+  used them yet (records *The hold step breaks setup* and *Smaller leaf
+  clusters*).
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired in a
   session of the fast corner alone (`make top-hold`), and the flow's own
