@@ -46,3 +46,4 @@ top-final-10,trg_top,ff761f1 (gates fed from the trunk; target density 0.45),glo
 top-final-11,trg_top,010e1f1 (hold step in two sessions) on top-final-10's database after the tree,global route repair (running at this commit),-534.5 at the start of global-route repair (262 endpoints),,+9.9 after the fast-corner session (5893 hold cells; the two-corner session stopped at -76.8),not yet read,not run,,,at FF a gated arc register launches at 275.7 ps and the table-read register it feeds is clocked at 355.7 ps on a late leaf of the register tree (placement parasitics); stopped in global-route repair at -379.0 ps (iteration 70)
 top-cluster-1,trg_top,010e1f1 + fast-corner report of the gated branches,clock tree on top-final-10's placement (four threads),,,,not run,not run,,,builder's own leaf clusters: free-running registers 301.4 to 341.3 ps at FF (5th to 95th percentile; max 356.9) and 505.3 to 555.5 ps at SS; table-read registers 298.0 to 356.5 ps at FF; gated means 261.1 to 291.6 ps against a free mean of 279.9 ps at FF in the tree step's own estimate
 top-cluster-2,trg_top,010e1f1 + leaf clusters of at most 10 sinks within 20 um,clock tree on top-final-10's placement (four threads),,,,not run,not run,,,free-running registers 313.3 to 332.9 ps at FF (max 353.7) and 529.6 to 572.7 ps at SS; table-read registers 319.0 to 342.4 ps at FF; gated 267.7 to 290.5 ps against 284.2 ps at FF; lanes -26.5 to -2.3 ps SS and +9.6 to +24.4 ps FF
+top-final-12,trg_top,ff95502 on top-final-10's placement (synthesis and placement are unchanged since),global route,+0.4 (global route after the flow's setup repair; it began at -265.8 on 211 endpoints),0,+10.0 after the fast-corner session (4045 hold cells); -193.1 in the flow's two-corner report (the AXI clock's mixed latency),0,not run,,43168,leaf clusters of at most 10 sinks within 20 um; the two-corner hold session found 4040 endpoints and ended at -15.6 ps; the fast-corner session 136; gated branches within 30 ps of the free mean at SS and FF; lanes -26.5 to -2.3 ps SS and +9.6 to +24.4 ps FF (estimate)

@@ -484,3 +484,29 @@ Smaller clusters halve the spread at FF and narrow the table reads from
 branches and lanes still within 30 ps of the mean at both corners in the
 tree step's estimate. They are set for the next full run; their effect on
 the hold step has not been measured.
+
+Global routing with the smaller clusters
+----------------------------------------
+
+Run ``top-final-12`` (commit ff95502, eight threads) took
+``top-final-10``'s placement, which the present flow reproduces, through
+the tree with the smaller clusters, the two-session hold step and global
+routing::
+
+    hold_core: before repair    worst slack min -84.91, 4040 endpoints
+    hold_core: after repair     worst slack max -24.23, worst slack min -15.56
+    hold_fast: before repair    136 endpoints
+    hold_fast: after repair     worst slack min 10.01
+    [global route repair]    0* ... -265.844 ...  211 | u_global_sequencer.gen_evaluate\[1\].word\[13\]$_SDFF_PN0_/D
+    [global route repair] final ...    0.232 ...    0 |
+    "globalroute__timing__setup__ws": 0.36926, overflow 0
+
+Against ``top-final-9``, the database holds 4,045 hold cells instead of
+6,977 and 43,168 instances instead of 45,176, global routing's repair
+began at -265.8 ps instead of -526.8 ps, and it ended at +0.4 ps with no
+overflow. The flow's two-corner hold figure (-193.1 ps) carries the AXI
+clock's mixed latency and was not read further; hold at FF alone after
+global routing has not been measured. The hold sessions estimate the clock
+wires at the platform's figure, while the tree step estimates them on M5,
+so the two steps do not see the same skew; that is not yet changed. The
+run stopped here: detailed routing takes longer than the session had left.
