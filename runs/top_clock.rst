@@ -357,10 +357,11 @@ for the present lane. The router's counts after each iteration::
     [INFO DRT-0199]   Number of violations = 25519.    (iteration 0, 60 minutes)
     [INFO DRT-0199]   Number of violations = 6660.     (iteration 1)
     [INFO DRT-0199]   Number of violations = 5735.     (iteration 2)
-        Completing 40% with 4076 violations.           (iteration 3)
+    [INFO DRT-0199]   Number of violations = 946.      (iteration 3)
 
 The lane's router, by comparison, fell from 1,823 to 71 in its third
-iteration. At this pace the top has no GDS in this session.
+iteration. The fourth iteration was running when this record was last
+written, and the top has no GDS in this session.
 
 A full run with the gates on the trunk and a lower density
 ----------------------------------------------------------

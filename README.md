@@ -22,11 +22,12 @@ registers, capture).
 and passes its testbench, mutants and coverage at both levels. The lane
 `trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
 commit ad733f3) and its full sign-off run ends in SIGNOFF PASS (27 checks),
-with an empty pending list. The top, with a 35 um band, routes globally
-without overflow (run `top-final-9`), but its detailed routing converges
-slowly (25,519, 6,660 and 5,735 violations after its first three
-iterations of about an hour each), so it has no GDS and no sign-off run
-yet. RTL freeze is not declared.
+with an empty pending list. The top, with a 35 um band, has no GDS and no sign-off run yet. Its
+best database is `top-final-12` (commit ff95502), through global routing
+with no overflow at +0.4 ps of setup and 4,045 hold buffers. The earlier
+`top-final-9` is in detailed routing, whose violations fall slowly (25,519,
+6,660, 5,735 and 946 after its first four iterations of up to an hour
+each). RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
 [runs/](runs/). The lane's sign-off figures are in
@@ -39,13 +40,13 @@ Figures are from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -20.1 ps | `lane-place`, `top-final-9` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top -0.6 ps setup at global route, not extracted | `lane-final-5` sign-off, `top-final-9` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top +0.4 ps setup at global route, not extracted | `lane-final-5` sign-off, `top-final-12` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.6 to -1.5 ps at SS, +3.8 to +24.4 ps at FF; not measured on routed databases | `top-final-9` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow, 5,735 router violations after three detailed-routing iterations | `lane-final-5`, `top-final-9`, `top-final-9-route-2` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.5 to -2.3 ps at SS, +9.6 to +24.4 ps at FF; not measured on routed databases | `top-final-12` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 946 router violations after four detailed-routing iterations of `top-final-9` | `lane-final-5`, `top-final-12`, `top-final-9-route-2` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
@@ -84,22 +85,25 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top has no GDS. Detailed routing of `top-final-9` stood at 4,076
-  violations 40% into its fourth iteration when these figures were taken
-  (record *Detailed routing of top-final-9*). The top therefore has no full
-  sign-off run, no IR drop, DRC or LVS result, and the own checks have not
-  run on its final database. The top's logic gathers at the band's centre
-  (60 to 77% of 20 by 5 um windows after the hold step, while the band's
-  rows are 20.8% full on the whole), which is where its router is expected
-  to struggle; the violation report of its first iteration has not been
-  read.
-- The committed top flow is newer than `top-final-9`: clock gates whose
-  branches land late are fed from the trunk, and the target density is
-  0.45. Run `top-final-10` on it spread the centre (36 to 53% of those
-  windows), put all 73 gated branches within 30 ps of the free-running
-  mean, and took 6,080 hold buffers against 6,977; it placed at -39.8 ps
-  (-20.1 ps in `top-final-9`), and its global-route repair began at -614 ps
-  on the global sequencer's table reads and had not ended at this commit.
+- The top has no GDS. Detailed routing of `top-final-9` read 946
+  violations after its fourth iteration and was still running at this
+  commit (record *Detailed routing of top-final-9*); `top-final-12` has not
+  started it. The top therefore has no full sign-off run, no IR drop, DRC
+  or LVS result, and the own checks have not run on its final database.
+  `top-final-9`'s logic gathers at the band's centre (60 to 77% of 20 by 5
+  um windows after the hold step, while the band's rows are 20.8% full on
+  the whole), which is where its router is expected to struggle; the
+  violation report of its first iterations has not been read.
+- The committed top flow differs from `top-final-9`'s: clock gates whose
+  branches land late are fed from the trunk, the target density is 0.45,
+  leaf clusters hold at most 10 sinks within 20 um, and the hold step runs
+  in two sessions. With these, `top-final-10` to `-12` spread the centre
+  (36 to 53% of those windows), put all 73 gated branches within 30 ps of
+  the free-running mean at both corners, and cut the hold buffers to 4,045;
+  placement closed at -39.8 ps (-20.1 ps in `top-final-9`). Hold at FF
+  alone after global routing has not been measured, and the hold sessions
+  estimate clock wires at the platform's figure while the tree step uses
+  M5.
 - `top-final-9`'s taps were balanced on the views of `lane-final-3`; the
   signed-off lane's (`lane-final-5`) insertion midpoint is 14 ps earlier at
   SS and 8 ps earlier at FF. The partitions' registers after the top's
@@ -109,20 +113,16 @@ The reference documents are the interface specification
   have not run on routed databases.
 - Most of the top's hold buffers sit on scan hops between leaves of its
   register tree (4,395 of 6,080 in `top-final-10`).
-- The top's hold step breaks setup at SS: after it, a session at SS read
-  -487.6 ps on the global sequencer's table reads (+5.0 ps before), and
-  global routing's repair began at -527 to -614 ps in every full run. On
-  the worst such path at FF a gated arc register launches at 275.7 ps and
-  the table-read register it feeds is clocked at 355.7 ps, on a late leaf
-  of the register tree (the gated branches themselves sit within 30 ps of
-  the free-running mean at FF too), so hold repair buffers paths that
-  setup cannot spare. Holding the step to setup in a two-corner session
-  (`top-final-11`, commit 010e1f1, now in `make top-hold`) did not cure it,
-  since the fast-corner session that follows repairs the rest without
-  seeing setup. Smaller leaf clusters (commit ff95502) halve the register
-  tree's spread at FF in the tree step (`top-cluster-2`); no full run has
-  used them yet (records *The hold step breaks setup* and *Smaller leaf
-  clusters*).
+- The fast-corner hold step alone broke setup at SS: after it, a session
+  at SS read -487.6 ps on the global sequencer's table reads (+5.0 ps
+  before), and global routing's repair began at -527 to -614 ps in the
+  full runs before `top-final-12`. On the worst such path at FF a gated arc
+  register launches at 275.7 ps and the table-read register it feeds is
+  clocked at 355.7 ps on a late leaf of the register tree. Smaller leaf
+  clusters (commit ff95502) halve the tree's spread at FF, and with them
+  global routing's repair began at -265.8 ps and ended at +0.4 ps
+  (`top-final-12`; records *The hold step breaks setup*, *Smaller leaf
+  clusters* and *Global routing with the smaller clusters*).
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired in a
   session of the fast corner alone (`make top-hold`), and the flow's own
