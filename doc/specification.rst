@@ -612,12 +612,17 @@ own tree scales less between the corners than the top's, so the target lies
 12 ps before the mean at SS. The run records give the figures at both
 corners.
 
-Hold is repaired after the tree in a session of the fast corner alone. With
+Hold is repaired after the tree in two sessions. The first loads both
+corners, so that the repair keeps setup at the slow corner, and leaves the
+AXI clock's paths out by false paths that live only in that session: with
 both corners in one session, the generated AXI clock takes the slow
-corner's latency up to its gate in the fast analysis too, and the flow's
-repair then chases hold misses of about 200 ps that sign-off, which times
-one corner at a time, does not see. The flow's own sessions repair setup
-only.
+corner's latency up to its gate in the fast analysis too, and the repair
+would chase hold misses of about 200 ps that sign-off, which times one
+corner at a time, does not see. The second session loads the fast corner
+alone and repairs what is left. The flow's own sessions repair setup
+only. The register tree's leaf clusters hold at most 10 sinks within 20
+um, which keeps the spread between leaves at the fast corner small enough
+that hold buffers do not eat the setup of the same paths.
 
 Clock gates (wrapper ``clock_gate``, an ICG cell with its test enable on
 ``scan_en``) cover the configuration, pattern, threshold, counter, deskew and
