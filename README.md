@@ -70,7 +70,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-place`, `make lane-check` | The lane through placement, and its floorplan and scan check |
 | `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, SDC, SPEF, GDS) |
-| `make top-place`, `make top-final`, `make top-hold` | The top through placement, and to GDS; `top-hold` is its hold repair at the fast corner alone between the tree and routing, which `top-final` runs |
+| `make top-place`, `make top-final`, `make top-hold` | The top through placement, and to GDS; `top-hold` is its hold repair between the tree and routing (the core clock's paths with both corners loaded, then the rest at the fast corner alone), which `top-final` runs |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks below (outside CI) |
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
@@ -124,8 +124,9 @@ The reference documents are the interface specification
   (`top-final-12`; records *The hold step breaks setup*, *Smaller leaf
   clusters* and *Global routing with the smaller clusters*).
 - The flow's sessions load both corners, and the generated AXI clock then
-  takes the slow corner's latency at FF. Hold at the top is repaired in a
-  session of the fast corner alone (`make top-hold`), and the flow's own
+  takes the slow corner's latency at FF. Hold at the top is repaired with
+  the AXI clock's paths left out of the two-corner session and repaired in
+  a session of the fast corner alone (`make top-hold`), and the flow's own
   repair after global routing acts on setup only.
 - The top's own logic is 36,894 placed instances against the 16,000
   estimate, and the lane 31,710 synthesized cells against 24,000 at the
