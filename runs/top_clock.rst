@@ -358,9 +358,11 @@ for the present lane. The router's counts after each iteration::
     [INFO DRT-0199]   Number of violations = 6660.     (iteration 1)
     [INFO DRT-0199]   Number of violations = 5735.     (iteration 2)
     [INFO DRT-0199]   Number of violations = 946.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 339.      (iteration 4)
+        Completing 70% with 280 violations.            (iteration 5)
 
 The lane's router, by comparison, fell from 1,823 to 71 in its third
-iteration. The fourth iteration was running when this record was last
+iteration. The sixth iteration was running when this record was last
 written, and the top has no GDS in this session.
 
 A full run with the gates on the trunk and a lower density
@@ -511,3 +513,10 @@ global routing has not been measured. The hold sessions estimate the clock
 wires at the platform's figure, while the tree step estimates them on M5,
 so the two steps do not see the same skew; that is not yet changed. The
 run stopped here: detailed routing takes longer than the session had left.
+
+Detailed routing of ``top-final-12`` was started on eight threads in the
+session's last hour. Its first iteration read as many violations as
+``top-final-9``'s at the same points (13,521 against 13,231 at 50%, 17,594
+against 16,712 at 80%), so the spread centre and the fewer hold buffers do
+not ease the router's first pass; where its violations lie has not been
+read. The run ended with the session.

@@ -26,7 +26,7 @@ with an empty pending list. The top, with a 35 um band, has no GDS and no sign-o
 best database is `top-final-12` (commit ff95502), through global routing
 with no overflow at +0.4 ps of setup and 4,045 hold buffers. The earlier
 `top-final-9` is in detailed routing, whose violations fall slowly (25,519,
-6,660, 5,735 and 946 after its first four iterations of up to an hour
+6,660, 5,735, 946 and 339 after its first five iterations of up to an hour
 each). RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
@@ -46,7 +46,7 @@ Figures are from the commit named in each row's run, listed in
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
 | Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.5 to -2.3 ps at SS, +9.6 to +24.4 ps at FF; not measured on routed databases | `top-final-12` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 946 router violations after four detailed-routing iterations of `top-final-9` | `lane-final-5`, `top-final-12`, `top-final-9-route-2` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 339 router violations after five detailed-routing iterations of `top-final-9` | `lane-final-5`, `top-final-12`, `top-final-9-route-2` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
@@ -85,10 +85,11 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top has no GDS. Detailed routing of `top-final-9` read 946
-  violations after its fourth iteration and was still running at this
-  commit (record *Detailed routing of top-final-9*); `top-final-12` has not
-  started it. The top therefore has no full sign-off run, no IR drop, DRC
+- The top has no GDS. Detailed routing of `top-final-9` read 339
+  violations after its fifth iteration and was still running at this
+  commit (record *Detailed routing of top-final-9*); `top-final-12`'s first
+  iteration read as many violations as `top-final-9`'s at the same points,
+  and it ended with the session. The top therefore has no full sign-off run, no IR drop, DRC
   or LVS result, and the own checks have not run on its final database.
   `top-final-9`'s logic gathers at the band's centre (60 to 77% of 20 by 5
   um windows after the hold step, while the band's rows are 20.8% full on
