@@ -18,6 +18,11 @@ load_design 4_cts.odb 4_cts.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimate clock wires on M5, as the tree step does
+# With the platform's clock figure this session read +10.0 ps at FF where global routing then
+# showed -8.0 ps, and the M5 figure -9.7 ps (run top-final-12).
+set_wire_rc -clock -layer M5
 set_false_path -from [get_clocks axi_clk]
 set_false_path -to [get_clocks axi_clk]
 estimate_parasitics -placement
