@@ -106,9 +106,12 @@ lane-views:
 
 # Top through placement, with the eight lanes from their abstract
 # (TOP_WORK names another build folder for a second run beside the first)
+# (TOP_ROUTE_ITERATIONS ends the top's detailed routing after so many iterations, violations or not)
 TOP_WORK ?= $(BUILD)/trg_top
+TOP_ROUTE_ITERATIONS ?= 64
 TOP_FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trg_top/config.mk \
-	WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(JOBS) LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)
+	WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(JOBS) LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+	DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/trg_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/trg_top/base
 
