@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views top-synth top-place top-final top-hold top-early lane-image \
+	lane-views top-synth top-place top-final top-hold top-route-hold top-early lane-image \
 	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -126,6 +126,8 @@ top-place: top-synth
 top-final: top-place
 	$(TOP_FLOW) cts
 	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
+	$(TOP_FLOW) grt
+	test $(TOP_RESULTS)/5_1_hold_route.done -nt $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) top-route-hold
 	$(TOP_FLOW) finish
 
 # Hold repair of the top after its tree: the core clock's paths with both corners loaded, so that
@@ -137,6 +139,18 @@ top-hold:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=BC
 	grep -q '^hold_fast: after repair' $(TOP_LOGS)/4_2_hold_fast.log
 	touch $(TOP_RESULTS)/4_2_hold_fast.done
+
+# Taps, gate feeds and hold of the top on its global route: the taps and gate feeds balanced
+# on the routed clock wires, then hold as after the tree, in two sessions; each rewrites 5_1_grt.odb
+top-route-hold:
+	rm -f $(TOP_RESULTS)/5_1_hold_route.done
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/retap_route.tcl RUN_LOG_NAME_STEM=5_1_retap_route
+	grep -q '^retap_route: final mean' $(TOP_LOGS)/5_1_retap_route.log
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_core HOLD_ROUTE_STEP=core
+	grep -q '^hold_route core: after repair' $(TOP_LOGS)/5_1_hold_route_core.log
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_fast HOLD_ROUTE_STEP=fast CORNERS=BC
+	grep -q '^hold_route fast: after repair' $(TOP_LOGS)/5_1_hold_route_fast.log
+	touch $(TOP_RESULTS)/5_1_hold_route.done
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \

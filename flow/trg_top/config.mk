@@ -123,3 +123,7 @@ export ADDITIONAL_GDS = $(LANE_GDS)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# Hold on the global route: hold_route.tcl, at a smaller margin than after the tree, since the
+# clock wires are routed by then
+export HOLD_ROUTE_MARGIN = 5
