@@ -556,6 +556,13 @@ supply pins on M6. The M5 straps cross the M4 supply pins of the macros. The
 top joins the partitions' M6 pins with M7 straps and carries the mesh on M8 and
 M9, whose straps are the top's supply pins.
 
+In the top's band, channels and feed rows the rails reach the M7 straps through
+M5 and M6 straps of the partition grid's widths and pitch. The M2 to M5 via
+stacks then leave pads about 0.1 um wide on M3 and M4. The 0.544 um M7 straps,
+tied straight to the rails, left 0.5 um pads on M3 to M6 at every rail, which
+took 15 M3 tracks under each strap and slowed detailed routing to one to two
+hours an iteration (run ``top-final-9``).
+
 The static IR-drop limit of 3% per rail is split between the levels, because
 a cell in a lane sees the drop of the top's mesh at the lane's M6 pins and the
 drop of the lane grid beyond them. The lane gets 1.0% and the top 2.0%. At the
@@ -623,6 +630,19 @@ alone and repairs what is left. The flow's own sessions repair setup
 only. The register tree's leaf clusters hold at most 10 sinks within 20
 um, which keeps the spread between leaves at the fast corner small enough
 that hold buffers do not eat the setup of the same paths.
+
+The balance after the tree rests on estimated clock wires, and on the global
+route the register tree and the trunk come out 20 to 100% heavier, which
+moved the partitions' registers up to 74 ps off the top's mean at FF. The
+taps and gate feeds are therefore balanced again on the global route's
+parasitics before detailed routing. A delay buffer is taken out or added at
+each tap and gate feed while the mean of its two corners' offsets is more
+than half a step off, and the register tree's root is delayed, in a pass of
+its own, while a partition is late with no delay buffer left. Setup and hold
+are then repaired on the global route in two sessions as after the tree.
+The second session, at the fast corner alone, takes only the paths that the
+first cannot judge: those of the AXI clock and those from input ports,
+whose budgets count from the mean arrival of the session's corner.
 
 Clock gates (wrapper ``clock_gate``, an ICG cell with its test enable on
 ``scan_en``) cover the configuration, pattern, threshold, counter, deskew and

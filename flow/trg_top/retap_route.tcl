@@ -3,8 +3,8 @@
 # The taps and gate feeds are set after the tree with estimated clock wires.
 # On the global route the long wires of the trunk and the register tree carry
 # 20 to 100% more capacitance than estimated, and the partitions' registers
-# moved from within 30 ps of the top's mean to -19 to +51 ps at SS and -10 to
-# +70 ps at FF (run top-final-13). Here the delay buffers of each tap and each
+# moved from within 30 ps of the top's mean to -20.6 to +49.8 ps at SS and
+# +6.4 to +73.7 ps at FF (run top-final-13). Here the delay buffers of each tap and each
 # gate feed are taken out or added on the global route's parasitics, and the
 # register tree's root is delayed where a partition is late without any.
 # Both corners are loaded: only the core clock's arrival is read.
