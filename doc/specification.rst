@@ -560,8 +560,9 @@ In the top's band, channels and feed rows the rails reach the M7 straps through
 M5 and M6 straps of the partition grid's widths and pitch. The M2 to M5 via
 stacks then leave pads about 0.1 um wide on M3 and M4. The 0.544 um M7 straps,
 tied straight to the rails, left 0.5 um pads on M3 to M6 at every rail, which
-took 15 M3 tracks under each strap and slowed detailed routing to one to two
-hours an iteration (run ``top-final-9``).
+took 15 M3 tracks under each strap. With the narrow straps the router's first
+pass meets a third fewer violations, and a twelfth of the M3 shorts (runs
+``top-final-12`` and ``top-final-13``).
 
 The static IR-drop limit of 3% per rail is split between the levels, because
 a cell in a lane sees the drop of the top's mesh at the lane's M6 pins and the

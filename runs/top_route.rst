@@ -58,13 +58,28 @@ threads). The router's first iteration, against that of ``top-final-12``
      - 9,127
    * - End
      - 27,102
-     - see below
+     - 17,880
+   * - Time of the iteration on eight threads
+     - 69.6 minutes
+     - 58.8 minutes
 
-The new grid cuts the first iteration's violations by about a third. The
-time an iteration takes changed little (17.9 against 18.7 minutes to the
-50% point), so most of the time is spent elsewhere than at the stacks. The
-die is 11 times the lane's area and the router's workers cover the
-partitions' area too.
+The violations by kind and layer at the end of the first iteration, old
+grid above and new grid below::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       57    534      0   1218      0    663      0    487      0   1255      0     19
+    Short                0   2059     88   4111     24    585     41    191     19    214      1      5
+    eolKeepOut           0   5115      0    771      0   1049      0    257      0    143      0     15
+
+    Metal Spacing       48    438      0    909      0    592      0     94      0    119      0      2
+    Short                0   1891     75    345      3    441      8     55     14    136      2      9
+    eolKeepOut           0   4782      0    683      0    625      0     99      0     48      0      0
+
+The M3 shorts fall from 4,111 to 345 and the M5 and M6 spacing violations
+by four fifths to nine tenths. What is left is mostly on M2 around the
+cells' pins (4,782 end-of-line keep-outs, 1,891 shorts), as in the lane's
+first iteration. The iteration's time fell by a sixth only: the die is 11
+times the lane's area, and the router's workers cover the partitions too.
 
 Placement moved with the grid, since the placer's congestion estimate sees
 it: ``top-final-13`` placed at -1.9 ps against -39.8 ps in ``top-final-10``,

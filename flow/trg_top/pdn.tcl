@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Followpins in the top's own rows, the partitions' M5 and M6 straps in the band and channels,
 # M7 straps over the partitions and the band, and the M8 and M9 mesh as supply pins
 # The band's rails reach M7 through the narrow M5 straps, as in the partitions. Direct M2 to M7
-# stacks under the 0.544 um M7 straps left pads across 15 M3 tracks at every rail, and detailed
-# routing took up to 100 minutes an iteration (run top-final-9).
+# stacks under the 0.544 um M7 straps left pads across 15 M3 tracks at every rail, and the router's
+# first pass met 27,102 violations, 4,111 of them M3 shorts (17,880 and 345 with these straps).
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
