@@ -41,9 +41,14 @@ top-gates-3,trg_top,b99e558 + root delays leave 10 ps,clock tree on top-final-9'
 top-gates-4,trg_top,dbb05c1,clock tree on top-final-9's placement with lane-final-4's views,,,,not run,not run,,,one branch buffer per trunk stage carries the gate feeds: 6 root delays; latest partition pin 294.0 ps; gated 534.4 to 561.0 ps against 549.0 ps; lanes -24.5 to -9.2 ps SS and +10.9 to +19.6 ps FF; 680 gate delay buffers
 lane-final-5,trg_lane,ad733f3,GDS (from the tree; synthesis and placement of lane-final-4),116.8 (flow final),0,6.9 (flow final),0,0 (router; 12693 2433 1823 71 14 11 11 7 7 0 over ten iterations),,36739,one SRAM clock pin per leaf; 4170 hold buffers; insertion 166.5 to 237.3 ps SS and 102.9 to 146.2 ps FF; worst clock-pin slew 50.2 ps at TT on the flow's own extraction (scratch session)
 lane-final-5-signoff,trg_lane,ad733f3,full sign-off (signoff run -j 8 --record): SIGNOFF PASS,110.7 (SS),0,8.7 (FF),0,0 (routing check); drc passed,4330 (cells) 2849 (macros),36739,27 checks pass; clock slew 49.7 ps (at most 60); port skew 16.5 ps SS; IR 0.43%; power 28.69 mW; coverage 99.6/99.3%; mutants 27/30 and 20/20
-top-final-9-route-2,trg_top,15460b5 (flow); lane-final-4's LEF (equal to lane-final-5's),detailed routing continued on top-final-9's global route (seven threads; iteration 5 running at this commit, 280 at 70%),,,,0 (global),25519 6660 5735 946 339 after iterations 0 to 4 (router's count; up to 60 minutes an iteration),,,not converging fast enough for GDS in this session
+top-final-9-route-2,trg_top,15460b5 (flow); lane-final-4's LEF (equal to lane-final-5's),detailed routing continued on top-final-9's global route (seven threads; iteration 5 running at the commit that recorded it; 280 at 70%),,,,0 (global),25519 6660 5735 946 339 after iterations 0 to 4 (router's count; 65 to 100 minutes an iteration),,,not converging fast enough for GDS in this session
 top-final-10,trg_top,ff761f1 (gates fed from the trunk; target density 0.45),global route repair (running at this commit),-39.8 placed; +5.0 after the tree's setup repair; -614 at the start of global-route repair (366 endpoints),,+8.1 after the fast-corner hold step (6080 buffers; -153.4 before at 5288 endpoints),not yet read,not run,,,band rows 20.8% full with the centre's 20 x 5 um windows at 36 to 53% placed (55% before); SLVT 8.7% placed; gates 514 to 556 ps against a free mean of 526.5 ps; lanes -21.9 to -5.2 ps SS and +2.4 to +23.1 ps FF; hold buffers on scan inputs 4395 data 753 other 514
 top-final-11,trg_top,010e1f1 (hold step in two sessions) on top-final-10's database after the tree,global route repair (running at this commit),-534.5 at the start of global-route repair (262 endpoints),,+9.9 after the fast-corner session (5893 hold cells; the two-corner session stopped at -76.8),not yet read,not run,,,at FF a gated arc register launches at 275.7 ps and the table-read register it feeds is clocked at 355.7 ps on a late leaf of the register tree (placement parasitics); stopped in global-route repair at -379.0 ps (iteration 70)
 top-cluster-1,trg_top,010e1f1 + fast-corner report of the gated branches,clock tree on top-final-10's placement (four threads),,,,not run,not run,,,builder's own leaf clusters: free-running registers 301.4 to 341.3 ps at FF (5th to 95th percentile; max 356.9) and 505.3 to 555.5 ps at SS; table-read registers 298.0 to 356.5 ps at FF; gated means 261.1 to 291.6 ps against a free mean of 279.9 ps at FF in the tree step's own estimate
 top-cluster-2,trg_top,010e1f1 + leaf clusters of at most 10 sinks within 20 um,clock tree on top-final-10's placement (four threads),,,,not run,not run,,,free-running registers 313.3 to 332.9 ps at FF (max 353.7) and 529.6 to 572.7 ps at SS; table-read registers 319.0 to 342.4 ps at FF; gated 267.7 to 290.5 ps against 284.2 ps at FF; lanes -26.5 to -2.3 ps SS and +9.6 to +24.4 ps FF
 top-final-12,trg_top,ff95502 on top-final-10's placement (synthesis and placement are unchanged since),global route,+0.4 (global route after the flow's setup repair; it began at -265.8 on 211 endpoints),0,+10.0 after the fast-corner session (4045 hold cells); -193.1 in the flow's two-corner report (the AXI clock's mixed latency),0,not run,,43168,leaf clusters of at most 10 sinks within 20 um; the two-corner hold session found 4040 endpoints and ended at -15.6 ps; the fast-corner session 136; gated branches within 30 ps of the free mean at SS and FF; lanes -26.5 to -2.3 ps SS and +9.6 to +24.4 ps FF (estimate)
+top-final-12-route,trg_top,ff95502 (flow); commit dfb3aab's hold sessions not in,detailed routing on top-final-12's global route (eight threads; stopped after the first iteration),,,-8.0 at FF alone on the global route (TNS -58.9),0,27102 after the first iteration (router's count; 69.6 minutes),,,old band grid: 4111 M3 shorts in the first iteration; compared with top-final-13 in runs/top_route.rst
+top-route-hold-1,trg_top,dfb3aab + first hold_route.tcl (scratch),hold repair on top-final-13's global route: two-corner session then FF alone on every path,-152.8 (SS alone),,+5.0 (its own FF session),,not run,,,the FF-alone session put hold buffers on the global sequencer's table reads; dropped
+top-route-hold-2,trg_top,dfb3aab + hold_route.tcl with setup repair (scratch),hold repair on top-final-13's global route: two-corner session (run twice) then the AXI clock's paths at FF alone,-3.1 (SS alone),,-22.1 (FF alone; TNS -1984; lane 7's lane_data),,not run,,,partitions left at -20.6 to +49.8 ps SS and +6.4 to +73.7 ps FF of the top's mean
+top-retap-1,trg_top,dfb3aab + first retap_route.tcl (scratch),tap and gate-feed balance on top-final-13's global route,-43.8 (two-corner session),,,,not run,,,root delays and tap delays in one pass swung the partitions from +50 to -67 ps at SS; changed to a root delay in a pass of its own
+top-retap-2,trg_top,3763f11 (scratch copy of top-final-13's global route),make top-route-hold's three sessions on top-final-13's global route,-5.6 (SS alone),,-20.1 (FF alone; TNS -516.9; global sequencer table reads),,not run,,,partitions -14.2 to -35.9 ps SS and +3.8 to +35.6 ps FF of the top's mean (five of sixteen over 30 ps by up to 5.9 ps); three root delays; register tree mean 642.7 ps SS and 342.9 ps FF; gated branches within 13.7 ps of the free-running mean

@@ -354,11 +354,11 @@ route on seven threads (``top-final-9-route-2``). The lane's abstract is
 unchanged by ``lane-final-5`` (the LEF files are equal), so the run stands
 for the present lane. The router's counts after each iteration::
 
-    [INFO DRT-0199]   Number of violations = 25519.    (iteration 0, 60 minutes)
-    [INFO DRT-0199]   Number of violations = 6660.     (iteration 1)
-    [INFO DRT-0199]   Number of violations = 5735.     (iteration 2)
-    [INFO DRT-0199]   Number of violations = 946.      (iteration 3)
-    [INFO DRT-0199]   Number of violations = 339.      (iteration 4)
+    [INFO DRT-0199]   Number of violations = 25519.    (iteration 0, 66 minutes)
+    [INFO DRT-0199]   Number of violations = 6660.     (iteration 1, 100 minutes)
+    [INFO DRT-0199]   Number of violations = 5735.     (iteration 2, 93 minutes)
+    [INFO DRT-0199]   Number of violations = 946.      (iteration 3, 86 minutes)
+    [INFO DRT-0199]   Number of violations = 339.      (iteration 4, 67 minutes)
         Completing 70% with 280 violations.            (iteration 5)
 
 The lane's router, by comparison, fell from 1,823 to 71 in its third
