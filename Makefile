@@ -106,7 +106,7 @@ lane-views:
 
 # Top through placement, with the eight lanes from their abstract
 # (TOP_WORK names another build folder for a second run beside the first)
-# (TOP_ROUTE_ITERATIONS ends the top's detailed routing after so many iterations, violations or not)
+# (TOP_ROUTE_ITERATIONS is the index of the router's last iteration, counted from 0, at which it stops with violations or not)
 TOP_WORK ?= $(BUILD)/trg_top
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trg_top/config.mk \

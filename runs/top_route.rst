@@ -205,6 +205,10 @@ First pass to GDS
 -----------------
 
 Detailed routing of ``top-final-13`` ran with the flow of commit 32fe4aa,
-before the step above, and ``TOP_ROUTE_ITERATIONS = 2`` so that the first
-pass reaches GDS and sign-off inside a session, with whatever violations
-the router leaves.
+before the step above, and ``TOP_ROUTE_ITERATIONS = 2`` (the router's
+iterations 0 to 2) so that the first pass reaches GDS and sign-off with
+whatever violations the router leaves. Its first two iterations, against
+``top-final-9``'s (old grid, seven threads)::
+
+    [INFO DRT-0199]   Number of violations = 17880.    (iteration 0, 59 minutes; top-final-9 25,519)
+    [INFO DRT-0199]   Number of violations = 2994.     (iteration 1, 79 minutes; top-final-9 6,660)
