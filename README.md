@@ -22,12 +22,19 @@ registers, capture).
 and passes its testbench, mutants and coverage at both levels. The lane
 `trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
 commit ad733f3) and its full sign-off run ends in SIGNOFF PASS (27 checks),
-with an empty pending list. The top, with a 35 um band, has no GDS and no sign-off run yet. Its
-best database is `top-final-12` (commit ff95502), through global routing
-with no overflow at +0.4 ps of setup and 4,045 hold buffers. The earlier
-`top-final-9` is in detailed routing, whose violations fall slowly (25,519,
-6,660, 5,735, 946 and 339 after its first five iterations of up to an hour
-each). RTL freeze is not declared.
+with an empty pending list. The top has no signed-off layout. Its first
+pass to GDS is `top-final-13` (commits dfb3aab and 32fe4aa), with the
+band's rails tied to the M7 straps through M5 and M6 straps: placed at
+-1.9 ps, globally routed with no overflow at +0.1 ps, and in detailed
+routing limited to three iterations (17,880 and 2,994 violations after
+the first two, against 25,519 and 6,660 with the old grid). On its global
+route the partitions' registers sat up to 73.7 ps off the top's mean at FF
+and hold at FF read -38.7 ps, because the routed clock wires are heavier
+than the tree step's estimate. The flow now balances the taps and repairs
+hold on the global route before detailed routing (commit 3763f11); tried on
+`top-final-13`'s global route, that brings the partitions to -35.9 to +35.6
+ps and leaves -20.1 ps of hold on the global sequencer's table reads. No
+full run has used it yet. RTL freeze is not declared.
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
 [runs/](runs/). The lane's sign-off figures are in
@@ -39,14 +46,14 @@ Figures are from the commit named in each row's run, listed in
 |---|---|---|---|
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
-| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -20.1 ps | `lane-place`, `top-final-9` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top +0.4 ps setup at global route, not extracted | `lane-final-5` sign-off, `top-final-12` |
+| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -1.9 ps | `lane-place`, `top-final-13` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top on its global route: setup +0.2 ps at SS, hold -38.7 ps at FF (353 endpoints), not extracted | `lane-final-5` sign-off, `top-final-13` |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | after the tree, estimated: lanes -26.5 to -2.3 ps at SS, +9.6 to +24.4 ps at FF; not measured on routed databases | `top-final-12` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 339 router violations after five detailed-routing iterations of `top-final-9` | `lane-final-5`, `top-final-12`, `top-final-9-route-2` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | on the global route: -20.6 to +49.8 ps at SS, +6.4 to +73.7 ps at FF; after the balance on the global route (trial), -35.9 to -14.2 ps at SS and +3.8 to +35.6 ps at FF; not measured on routed databases | `top-final-13`, `top-retap-2` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 2,994 router violations after two detailed-routing iterations of `top-final-13` | `lane-final-5`, `top-final-13` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
@@ -70,7 +77,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-place`, `make lane-check` | The lane through placement, and its floorplan and scan check |
 | `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, SDC, SPEF, GDS) |
-| `make top-place`, `make top-final`, `make top-hold` | The top through placement, and to GDS; `top-hold` is its hold repair between the tree and routing (the core clock's paths with both corners loaded, then the rest at the fast corner alone), which `top-final` runs |
+| `make top-place`, `make top-final`, `make top-hold`, `make top-route-hold` | The top through placement, and to GDS; `top-hold` is its hold repair between the tree and routing (the core clock's paths with both corners loaded, then the rest at the fast corner alone), and `top-route-hold` balances the taps and gate feeds and repairs hold again on the global route; `top-final` runs both. `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks below (outside CI) |
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
@@ -85,45 +92,33 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top has no GDS. Detailed routing of `top-final-9` read 339
-  violations after its fifth iteration and was still running at this
-  commit (record *Detailed routing of top-final-9*); `top-final-12`'s first
-  iteration read as many violations as `top-final-9`'s at the same points,
-  and it ended with the session. The top therefore has no full sign-off run, no IR drop, DRC
-  or LVS result, and the own checks have not run on its final database.
-  `top-final-9`'s logic gathers at the band's centre (60 to 77% of 20 by 5
-  um windows after the hold step, while the band's rows are 20.8% full on
-  the whole), which is where its router is expected to struggle; the
-  violation report of its first iterations has not been read.
-- The committed top flow differs from `top-final-9`'s: clock gates whose
-  branches land late are fed from the trunk, the target density is 0.45,
-  leaf clusters hold at most 10 sinks within 20 um, and the hold step runs
-  in two sessions. With these, `top-final-10` to `-12` spread the centre
-  (36 to 53% of those windows), put all 73 gated branches within 30 ps of
-  the free-running mean at both corners, and cut the hold buffers to 4,045;
-  placement closed at -39.8 ps (-20.1 ps in `top-final-9`). Hold at FF
-  alone after global routing has not been measured, and the hold sessions
-  estimate clock wires at the platform's figure while the tree step uses
-  M5.
-- `top-final-9`'s taps were balanced on the views of `lane-final-3`; the
-  signed-off lane's (`lane-final-5`) insertion midpoint is 14 ps earlier at
-  SS and 8 ps earlier at FF. The partitions' registers after the top's
-  tree are an estimate (-26.6 to +24.4 ps of the top's mean in
-  `top-final-9`, -21.9 to +23.1 ps in `top-final-10`). Port-register
-  arrival and flat timing with hold at FF across the levels (finding R12)
-  have not run on routed databases.
+- The top has no signed-off layout. `top-final-13` is its first pass to
+  GDS, with its detailed routing stopped after three iterations; each takes
+  about an hour on eight threads, because the router's workers cover the
+  whole die and the partitions take 72% of it. The remaining violations
+  are mostly on M2 at the cells' pins (record *Top routing*).
+- On the global route the clock wires are heavier than the tree step's
+  estimate (the register tree's wire capacitance by about 20%, the trunk's
+  by 40 to 100%), so the balance set after the tree does not hold: the
+  partitions' registers were up to 73.7 ps off the top's mean at FF and
+  hold at FF read -38.7 ps on `top-final-13`'s global route. The new step
+  `make top-route-hold` balances again on the global route and repairs
+  hold there. In its trial five of the sixteen partition figures stay over
+  30 ps by up to 5.9 ps, because the partitions' registers come 47 to 59 ps
+  later against the top's mean at FF than at SS, and the global
+  sequencer's table reads keep -20.1 ps of hold that the repair cannot
+  take without breaking setup (-5.6 ps at SS after it). No full run has
+  used the step.
+- Flat timing with hold at FF across the levels (finding R12), port-register
+  arrival, IR drop, DRC and LVS of the top, and the own checks on its final
+  database have not run on a routed top yet.
 - Most of the top's hold buffers sit on scan hops between leaves of its
   register tree (4,395 of 6,080 in `top-final-10`).
-- The fast-corner hold step alone broke setup at SS: after it, a session
-  at SS read -487.6 ps on the global sequencer's table reads (+5.0 ps
-  before), and global routing's repair began at -527 to -614 ps in the
-  full runs before `top-final-12`. On the worst such path at FF a gated arc
-  register launches at 275.7 ps and the table-read register it feeds is
-  clocked at 355.7 ps on a late leaf of the register tree. Smaller leaf
-  clusters (commit ff95502) halve the tree's spread at FF, and with them
-  global routing's repair began at -265.8 ps and ended at +0.4 ps
-  (`top-final-12`; records *The hold step breaks setup*, *Smaller leaf
-  clusters* and *Global routing with the smaller clusters*).
+- The hold/setup conflict on the global sequencer's table reads comes from
+  the register tree's spread. Smaller leaf clusters (commit ff95502) halve
+  it at FF, but on the global route the table reads still lie 20 ps after
+  the registers' median (records *The hold step breaks setup*, *Smaller
+  leaf clusters* and *Top routing*).
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired with
   the AXI clock's paths left out of the two-corner session and repaired in
