@@ -212,3 +212,24 @@ whatever violations the router leaves. Its first two iterations, against
 
     [INFO DRT-0199]   Number of violations = 17880.    (iteration 0, 59 minutes; top-final-9 25,519)
     [INFO DRT-0199]   Number of violations = 2994.     (iteration 1, 79 minutes; top-final-9 6,660)
+
+The run reached GDS. The router's third iteration ended at 2,408
+violations, mostly on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+    Metal Spacing        9     68      0    302      0     94      0      9      0      9      1
+    Short                0    128      2     55      0     36      0      1      0      3      0
+    eolKeepOut           0    597      0    147      0    133      0      6      0      0      0
+
+The routing took 3 hours 34 minutes, fill, the final report and the GDS
+merge 8 minutes. The own floorplan, scan and Vt check passes on the final
+database (SLVT 8.0% of 40,323 cells, channels 10.512 um, 648 lane pins
+under their partition pins, 36 chains with no flop off a chain), and the
+withdrawn macro is in none of the ten netlists, views and layouts, the
+top's GDS included.
+
+The top's sign-off run (``signoff run signoff/trg_top.toml -j 8
+--record``) found the structure check failing on the AXI slave's constant
+response bit 0 (the slave answers OKAY or SLVERR only) and its unread
+address bits 1 and 0 (word accesses). Both are listed with their reasons
+in the configuration, and the structure check alone then passes (7 of 7).

@@ -31,6 +31,17 @@ lef = "build/trg_lane/views/trg_lane.lef"
 gds = "build/trg_lane/results/asap7/trg_lane/base/6_final.gds"
 lib = { slow = "build/trg_lane/views/trg_lane_slow.lib", fast = "build/trg_lane/views/trg_lane_fast.lib", typical = "build/trg_lane/views/trg_lane_typical.lib" }
 
+# AXI4-Lite slave
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every access is a 32-bit word, so the byte offset within the word is not decoded"
+
 # Resets
 [[crossing]]
 scheme = "reset"
