@@ -25,9 +25,12 @@ commit ad733f3) and its full sign-off run ends in SIGNOFF PASS (27 checks),
 with an empty pending list. The top has no signed-off layout. Its first
 pass to GDS is `top-final-13` (commits dfb3aab and 32fe4aa), with the
 band's rails tied to the M7 straps through M5 and M6 straps: placed at
--1.9 ps, globally routed with no overflow at +0.1 ps, and in detailed
-routing limited to three iterations (17,880 and 2,994 violations after
-the first two, against 25,519 and 6,660 with the old grid). On its global
+-1.9 ps, globally routed with no overflow at +0.1 ps, and detailed routing
+stopped after three iterations with 2,408 violations (17,880 and 2,994
+after the first two, against 25,519 and 6,660 with the old grid). Its GDS
+passes the own floorplan, scan, Vt and withdrawn-macro checks; its first
+sign-off run fails on slack (setup -42.3 ps at SS, hold -45.9 ps at FF),
+slew and the router's violations, as listed in the record *Top routing*. On its global
 route the partitions' registers sat up to 73.7 ps off the top's mean at FF
 and hold at FF read -38.7 ps, because the routed clock wires are heavier
 than the tree step's estimate. The flow now balances the taps and repairs
@@ -53,10 +56,10 @@ Figures are from the commit named in each row's run, listed in
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
 | Port registers across the levels | within 30 ps of the top's mean at every corner | on the global route: -20.6 to +49.8 ps at SS, +6.4 to +73.7 ps at FF; after the balance on the global route (trial), -35.9 to -14.2 ps at SS and +3.8 to +35.6 ps at FF; not measured on routed databases | `top-final-13`, `top-retap-2` |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top globally routed on M2 to M7 with 0 overflow; 2,994 router violations after two detailed-routing iterations of `top-final-13` | `lane-final-5`, `top-final-13` |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7 with 2,408 router violations after three iterations (stopped there) | `lane-final-5`, `top-final-13` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
 | Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
-| Withdrawn shape | in no netlist | absent from the lane's netlists, views and GDS and the top's synthesized netlist | `lane-final-5`, `lane-final-3` |
+| Withdrawn shape | in no netlist | absent from both levels' netlists and GDS and the lane's views | `lane-final-5`, `top-final-13` |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-5` sign-off |
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-5`, `top-place-6`, `top-final-9` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
