@@ -52,3 +52,4 @@ top-route-hold-1,trg_top,dfb3aab + first hold_route.tcl (scratch),hold repair on
 top-route-hold-2,trg_top,dfb3aab + hold_route.tcl with setup repair (scratch),hold repair on top-final-13's global route: two-corner session (run twice) then the AXI clock's paths at FF alone,-3.1 (SS alone),,-22.1 (FF alone; TNS -1984; lane 7's lane_data),,not run,,,partitions left at -20.6 to +49.8 ps SS and +6.4 to +73.7 ps FF of the top's mean
 top-retap-1,trg_top,dfb3aab + first retap_route.tcl (scratch),tap and gate-feed balance on top-final-13's global route,-43.8 (two-corner session),,,,not run,,,root delays and tap delays in one pass swung the partitions from +50 to -67 ps at SS; changed to a root delay in a pass of its own
 top-retap-2,trg_top,3763f11 (scratch copy of top-final-13's global route),make top-route-hold's three sessions on top-final-13's global route,-5.6 (SS alone),,-20.1 (FF alone; TNS -516.9; global sequencer table reads),,not run,,,partitions -14.2 to -35.9 ps SS and +3.8 to +35.6 ps FF of the top's mean (five of sixteen over 30 ps by up to 5.9 ps); three root delays; register tree mean 642.7 ps SS and 342.9 ps FF; gated branches within 13.7 ps of the free-running mean
+top-final-13,trg_top,dfb3aab (through global routing); 32fe4aa for detailed routing with TOP_ROUTE_ITERATIONS = 2,GDS (detailed routing stopped after three iterations),-1.9 placed; +0.1 after global-route repair; -42.3 in sign-off (SS),-418.2 (SS; flat timing),-45.9 in sign-off (FF; 219 endpoints); -38.7 at FF alone on the global route,0,2408 (router; 17880 2994 2408 over three iterations),5869 (cells) 102195 (partitions),42523,band grid on M5 and M6; 3455 hold cells; routing 3 h 34 min on eight threads; own floorplan scan Vt and withdrawn checks pass; scan shift 36 chains and four-state reset pass; flat timing lane inputs at FF worst +15.9 ps; port registers up to +70.2 ps (SS) and +66.0 ps (FF) from the top's mean

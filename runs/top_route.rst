@@ -233,3 +233,48 @@ The top's sign-off run (``signoff run signoff/trg_top.toml -j 8
 response bit 0 (the slave answers OKAY or SLVERR only) and its unread
 address bits 1 and 0 (word accesses). Both are listed with their reasons
 in the configuration, and the structure check alone then passes (7 of 7).
+
+The run's sign-off, check by check (``signoff run signoff/trg_top.toml -j
+8 --record``, 1.6d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass (mutants 28 of 30 and 19 of 20, as before)
+   * - size, placement, macros, grid, corners, parasitics
+     - pass
+   * - equiv, rtl, crossings
+     - pass: the final netlist equals the synthesized one and matches the RTL
+   * - structure
+     - fail on the AXI slave's constant response bit 0 and unread address
+       bits 1 and 0; listed since, and passing alone
+   * - sdc, constrained, exceptions, power
+     - pass
+   * - ir
+     - pass: 0.51% on VDD, 0.58% on VSS against 2.0% (an estimate on the
+       SRAMs' stated powers, each lane at its own run's 28.69 mW)
+   * - slack
+     - fail: setup -42.3 ps at SS (33 endpoints, the global sequencer's
+       table reads), hold -45.9 ps at FF (219 endpoints), -29.0 ps at TT,
+       -5.0 ps at SS
+   * - electrical
+     - fail: slew over 320 ps at 69 pins at SS, worst 412.8 ps
+   * - clocks
+     - fail: clock slew 81.7 ps at TT at 94 of 7,224 register clock pins
+   * - routing, lvs
+     - fail: the router's 2,408 violations, 110 of them shorts
+   * - drc
+     - see below
+
+Half of the router's violations lie between x = 400 and 440 um, east of
+the band's centre, where the gate feeds' delay chains stand by the global
+sequencer's gates. The own checks on the routed top: flat timing across
+both levels with each lane's SPEF finds every lane input meeting hold at
+FF (worst +15.9 ps on lane 7, finding R12) and the top's own misses above;
+the port registers lie up to +70.2 ps (SS) and +66.0 ps (FF) from the top's
+mean, lanes 5 to 7 the latest; scan shift through all 36 chains and the
+four-state reset simulation pass. Each miss stands in signoff/pending with
+its figure.

@@ -37,10 +37,20 @@ than the tree step's estimate. The flow now balances the taps and repairs
 hold on the global route before detailed routing (commit 3763f11); tried on
 `top-final-13`'s global route, that brings the partitions to -35.9 to +35.6
 ps and leaves -20.1 ps of hold on the global sequencer's table reads. No
-full run has used it yet. RTL freeze is not declared.
+full run has used it yet.
+
+**RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
+Both levels' final netlists pass the sign-off command's equivalence and RTL
+comparison, the testbench on gates, scan shift and the four-state reset
+check, and the top's misses are all in its layout. The placed lane outline
+is 79.92 by 159.84 um at a measured utilization of 53.4% (`lane-final-5`),
+and the top's die is 716.42 by 199.26 um (`top-final-13`). A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
+
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
-[runs/](runs/). The lane's sign-off figures are in
+[runs/](runs/). The sign-off figures of both levels are in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets and results
@@ -50,22 +60,22 @@ Figures are from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top -1.9 ps | `lane-place`, `top-final-13` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top on its global route: setup +0.2 ps at SS, hold -38.7 ps at FF (353 endpoints), not extracted | `lane-final-5` sign-off, `top-final-13` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup -42.3 ps (SS, 33 endpoints), hold -45.9 ps (FF, 219 endpoints) | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% placed | `lane-final-5`, `top-place-3` |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | on the global route: -20.6 to +49.8 ps at SS, +6.4 to +73.7 ps at FF; after the balance on the global route (trial), -35.9 to -14.2 ps at SS and +3.8 to +35.6 ps at FF; not measured on routed databases | `top-final-13`, `top-retap-2` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: partitions up to +70.2 ps at SS and +66.0 ps at FF, top's port registers down to -39.0 ps; after the balance on the global route (trial, not routed), partitions -35.9 to -14.2 ps at SS and +3.8 to +35.6 ps at FF | `top-final-13` (`make port-arrival`), `top-retap-2` |
 | Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7 with 2,408 router violations after three iterations (stopped there) | `lane-final-5`, `top-final-13` |
-| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops shifted with 0 mismatches on the final netlist; top: 36 chains on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
-| Four-state reset | no control output unknown | lane final netlist passes; top passed on an earlier netlist after the tree | `lane-final-5`, `top-cts-scan` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `lane-final-5`, `top-final-13` |
+| Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs known in all 100 cycles after reset) | `lane-final-5`, `top-final-13` |
 | Withdrawn shape | in no netlist | absent from both levels' netlists and GDS and the lane's views | `lane-final-5`, `top-final-13` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV), an estimate on the SRAMs' stated 2 and 4 mW; top not run | `lane-final-5` sign-off |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV); top 0.51% on VDD and 0.58% on VSS, each lane counted at its own run's 28.69 mW; estimates on the SRAMs' stated 2 and 4 mW | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-5`, `top-place-6`, `top-final-9` |
-| Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `mutants-80f0440` |
-| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `lane-final-5` sign-off, `coverage-32f3949` |
+| Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `lane-final-5` sign-off, `top-final-13` sign-off |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% (the top's sign-off passes it again) | `lane-final-5` sign-off, `coverage-32f3949`, `top-final-13` sign-off |
 | DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-5` sign-off |
-| Flat timing, hold at FF across the levels | no negative slack | not run on routed databases | |
+| Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF across the levels (worst +15.9 ps, lane 7); the top's own paths miss as in its sign-off (setup -42.3 ps SS, hold -45.9 ps FF) | `top-final-13` (`make flat-timing`) |
 
 ## Building
 
@@ -112,9 +122,11 @@ The reference documents are the interface specification
   sequencer's table reads keep -20.1 ps of hold that the repair cannot
   take without breaking setup (-5.6 ps at SS after it). No full run has
   used the step.
-- Flat timing with hold at FF across the levels (finding R12), port-register
-  arrival, IR drop, DRC and LVS of the top, and the own checks on its final
-  database have not run on a routed top yet.
+- The top's sign-off misses on `top-final-13` (slack, slew, clock slew,
+  routing, LVS shorts from the router's violations) and the own checks'
+  misses (flat timing on the top's own paths, port-register arrival) stand
+  in signoff/pending with their figures. Half of the router's violations
+  lie east of the band's centre, by the gate feeds' delay chains.
 - Most of the top's hold buffers sit on scan hops between leaves of its
   register tree (4,395 of 6,080 in `top-final-10`).
 - The hold/setup conflict on the global sequencer's table reads comes from
