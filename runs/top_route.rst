@@ -267,7 +267,15 @@ The run's sign-off, check by check (``signoff run signoff/trg_top.toml -j
    * - routing, lvs
      - fail: the router's 2,408 violations, 110 of them shorts
    * - drc
-     - see below
+     - fail: 162 markers in 9 rules that stock blocks do not break (M4
+       spacing and bends, V3 to V5 spacing), at the router's violations
+       (288 of 1,440 windows)
+   * - levels, goals
+     - pass
+
+The verdict is SIGNOFF FAIL (22 passed; structure, routing, drc, lvs,
+slack, clocks and electrical failed), and its figures are in
+runs/signoff.csv.
 
 Half of the router's violations lie between x = 400 and 440 um, east of
 the band's centre, where the gate feeds' delay chains stand by the global

@@ -29,8 +29,9 @@ band's rails tied to the M7 straps through M5 and M6 straps: placed at
 stopped after three iterations with 2,408 violations (17,880 and 2,994
 after the first two, against 25,519 and 6,660 with the old grid). Its GDS
 passes the own floorplan, scan, Vt and withdrawn-macro checks; its first
-sign-off run fails on slack (setup -42.3 ps at SS, hold -45.9 ps at FF),
-slew and the router's violations, as listed in the record *Top routing*. On its global
+sign-off run ends in SIGNOFF FAIL (22 checks pass) on slack (setup -42.3
+ps at SS, hold -45.9 ps at FF), slew and the router's violations, as
+listed in the record *Top routing* and in signoff/pending. On its global
 route the partitions' registers sat up to 73.7 ps off the top's mean at FF
 and hold at FF read -38.7 ps, because the routed clock wires are heavier
 than the tree step's estimate. The flow now balances the taps and repairs
@@ -74,7 +75,7 @@ Figures are from the commit named in each row's run, listed in
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 199.26 um | `lane-final-5`, `top-place-6`, `top-final-9` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% (the top's sign-off passes it again) | `lane-final-5` sign-off, `coverage-32f3949`, `top-final-13` sign-off |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top not run | `lane-final-5` sign-off |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top fails both at the router's remaining violations (162 DRC markers in 9 rules beyond a stock block's, 110 shorts) | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF across the levels (worst +15.9 ps, lane 7); the top's own paths miss as in its sign-off (setup -42.3 ps SS, hold -45.9 ps FF) | `top-final-13` (`make flat-timing`) |
 
 ## Building
@@ -123,7 +124,7 @@ The reference documents are the interface specification
   take without breaking setup (-5.6 ps at SS after it). No full run has
   used the step.
 - The top's sign-off misses on `top-final-13` (slack, slew, clock slew,
-  routing, LVS shorts from the router's violations) and the own checks'
+  routing, DRC and LVS shorts at the router's violations) and the own checks'
   misses (flat timing on the top's own paths, port-register arrival) stand
   in signoff/pending with their figures. Half of the router's violations
   lie east of the band's centre, by the gate feeds' delay chains.
