@@ -141,8 +141,10 @@ top-hold:
 	touch $(TOP_RESULTS)/4_2_hold_fast.done
 
 # Taps, gate feeds and hold of the top on its global route: the taps and gate feeds balanced
-# on the routed clock wires (5_1_retap.odb), then hold as after the tree, in two sessions
-# (5_1_hold_core.odb, 5_1_hold_route.odb), which becomes the router's 5_1_grt.odb with its date.
+# on the routed clock wires (5_1_retap.odb), then hold in four sessions of hold_route.tcl (both
+# corners, SS alone, FF alone, shift mode; the last writes 5_1_hold_route.odb), then a fresh
+# global route of the result (route_guides.tcl, 5_1_guides.odb), which becomes the router's
+# 5_1_grt.odb with its date.
 # The global route's own database is kept as 5_1_grt_global.odb, where the balance starts; it is
 # taken again whenever 5_1_grt.odb is newer than the last 5_1_hold_route.odb.
 top-route-hold:
@@ -154,9 +156,16 @@ top-route-hold:
 	grep -q '^retap_route: final mean' $(TOP_LOGS)/5_1_retap_route.log
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_core HOLD_ROUTE_STEP=core
 	grep -q '^hold_route core: after repair' $(TOP_LOGS)/5_1_hold_route_core.log
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_slow HOLD_ROUTE_STEP=slow CORNERS=WC
+	grep -q '^hold_route slow: after repair' $(TOP_LOGS)/5_1_hold_route_slow.log
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_fast HOLD_ROUTE_STEP=fast CORNERS=BC
 	grep -q '^hold_route fast: after repair' $(TOP_LOGS)/5_1_hold_route_fast.log
-	cp -p $(TOP_RESULTS)/5_1_hold_route.odb $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_shift HOLD_ROUTE_STEP=shift \
+	  SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc
+	grep -q '^hold_route shift: after repair' $(TOP_LOGS)/5_1_hold_route_shift.log
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/route_guides.tcl RUN_LOG_NAME_STEM=5_1_route_guides
+	grep -q '^route_guides: timing on the new route' $(TOP_LOGS)/5_1_route_guides.log
+	cp -p $(TOP_RESULTS)/5_1_guides.odb $(TOP_RESULTS)/5_1_grt.odb
 	touch $(TOP_RESULTS)/5_1_hold_route.done
 
 top-early:

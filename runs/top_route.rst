@@ -635,3 +635,60 @@ their pending rows). Its DRC (3,902 s) found the deck's rules beyond a stock
 block's at the router's violations in the global sequencer's region (for
 example 142 M4 bends and 140 M4 spacing markers around x = 418 to 423 um);
 its figures are in runs/signoff.csv.
+
+Third pass: padding, derated views, hold by mode and a fresh global route
+--------------------------------------------------------------------------
+
+A second reading of ``top-final-15``'s databases corrected the diagnosis
+above. The 60 ps compared unlike figures: the balance reads late arrivals
+at SS with the SDC's 5% late derate on them (mean 699.0 ps), while the
+port-register check counts midway between early and late (636.5 ps). Read
+the same way at SS, late and on the free-running and gated registers of
+the top (scratch script ``cmp_par.tcl``), the global route and the
+extracted wires give::
+
+    cmp SS grt  top regs: n 7224 mean 699.2 min 646.4 p5 658.2 p50 691.4 p95 746.3 max 764.6
+    cmp SS spef top regs: n 7224 mean 677.6 min 622.5 p5 636.0 p50 666.4 p95 733.1 max 744.7
+
+so extraction puts the top's register tree about 22 ps earlier at SS and
+the partitions' clock pins 5 to 15 ps earlier (491.6 to 502.3 ps against
+480.3 to 497.0 ps). The balance also added the views' insertion delay
+(202 ps at SS, midway between 166.5 and 237.3 ps) without the derate that
+the top's arrivals carry, which counts the partitions about 10 ps early at
+SS. Together that is about 20 ps of the 44 to 60 ps that the partitions
+lie after the top's mean at SS. The rest is not explained yet.
+
+The extracted sign-off misses in hold (-62.4 ps at SS into the AXI slave's
+scan inputs, -65.3 ps at SS in shift from the AXI write ports) do not show
+on the global route: a trial of the new slow and shift hold steps on
+``top-final-15``'s database after its hold sessions read +35.5 ps (SS
+alone) and +5.0 ps (shift, both corners) before repair. They need the
+repair on the routed and extracted database.
+
+Changes for ``top-final-16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - One free site on each side of every cell in global and detailed
+       placement, and in the own scripts' legalisation
+     - the router's violations were mostly M2 pin access (5,856 end-of-line
+       keep-outs, 3,085 shorts in the first iteration) where 20 by 5 um
+       windows held 50 to 71% cells after hold repair
+   * - The views' insertion delay takes the SDC's derate in the balance
+     - the top's arrivals there are derated, the views' figures are not
+   * - Hold on the global route also with SS alone and in shift mode,
+       besides both corners and FF alone
+     - the AXI clock's paths were repaired at FF only, and shift mode never
+   * - A fresh global route after the balance and hold steps
+       (``route_guides.tcl``)
+     - 433,275 guides and 17,830 first-iteration violations against 474,605
+       and 23,221 on the same cells (``top-grt-fresh-1``)
+
+``top-final-16`` placed with a worst setup slack of -30.2 ps (TNS -128.7
+ps, ideal clocks) against -1.9 ps in ``top-final-13``, because the padding
+spreads the band's logic from x = 220 to 500 um over x = 80 to 660 um. In
+the same 20 by 5 um windows the placed cells now reach 47% at most, before
+the tree and hold buffers.

@@ -63,6 +63,14 @@ export MAX_ROUTING_LAYER = M7
 # (top-final-9), where detailed routing met 25,519 violations in its first iteration. A lower
 # target spreads the centre towards the band's empty ends.
 export PLACE_DENSITY = 0.45
+# One free site on each side of every cell, in global and in detailed placement (and in the own
+# scripts' legalisation after the tree and on the global route). In top-final-15, 20 by 5 um
+# windows at the band's centre held 50 to 71% cells after hold repair (x = 220 to 500 um), and the
+# router's first iteration met 23,221 violations, most of them on M2 (5,856 end-of-line keep-outs,
+# 3,085 shorts): pin access between abutting cells. 2,733 of the 5,333 left after two iterations
+# lay between x = 400 and 440 um, where the global sequencer's cells and 182 um2 of hold buffers stand.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PORT_REGISTER_ROWS = 4
 # Gather centre registers: every second row from the band's middle, one column of this width per lane
 export CENTRE_REGISTER_ROWS = 8

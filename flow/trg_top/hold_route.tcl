@@ -5,35 +5,49 @@
 # estimate, so that 353 endpoints missed hold by up to 38.7 ps with global
 # route parasitics (run top-final-13). The flow's own repair after global
 # routing acts on setup only (see hold_fast.tcl). The make target runs this
-# twice on the global route: with both corners loaded and the AXI clock's
-# paths left out (HOLD_ROUTE_STEP = core), so that setup at SS is kept, and
-# then with the fast corner alone (HOLD_ROUTE_STEP = fast).
+# four times on the global route, each step on the one before:
+#   core   both corners, the AXI clock's paths left out, so that setup at SS is kept
+#   slow   SS alone, the AXI clock's paths and the ports
+#   fast   FF alone, the same
+#   shift  both corners, scan shift constraints
+# A generated clock's latency mixes the corners in a session that loads both,
+# so the AXI clock's paths are repaired one corner at a time. Before the slow
+# and shift steps were added, sign-off of top-final-15 found hold misses of
+# -62.4 ps at SS from the configuration hub into the AXI slave's scan inputs
+# and of -65.3 ps at SS in shift from the AXI write ports.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# The core step follows the balance (5_1_retap.odb), the fast step the core step
-if {$::env(HOLD_ROUTE_STEP) eq "core"} {
-  load_design 5_1_retap.odb 5_1_grt.sdc
+set step $::env(HOLD_ROUTE_STEP)
+set inputs {core 5_1_retap.odb slow 5_1_hold_core.odb fast 5_1_hold_slow.odb shift 5_1_hold_fast.odb}
+set outputs {core 5_1_hold_core.odb slow 5_1_hold_slow.odb fast 5_1_hold_fast.odb shift 5_1_hold_route.odb}
+if {$step eq "shift"} {
+  set sdc_file $::env(SHIFT_SDC)
+  file copy -force $sdc_file $::env(RESULTS_DIR)/5_1_shift.sdc
+  load_design [dict get $inputs $step] 5_1_shift.sdc
 } else {
-  load_design 5_1_hold_core.odb 5_1_grt.sdc
+  set sdc_file $::env(TIMING_SDC)
+  load_design [dict get $inputs $step] 5_1_grt.sdc
 }
+# Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set step $::env(HOLD_ROUTE_STEP)
 if {$step eq "core"} {
   set_false_path -from [get_clocks axi_clk]
   set_false_path -to [get_clocks axi_clk]
 }
 
-# Leave the core clock's register-to-register paths to the two-corner session
+# Leave the core clock's register-to-register hold to the two-corner session
 # Whatever hold misses it leaves there would cost setup at SS: hold buffers put
 # on them at FF alone took the global sequencer's table reads to -152.8 ps. The
 # input ports stay in, because their budgets count from the mean arrival of the
 # corner in the session, which a two-corner session takes from one corner.
-if {$step eq "fast"} {
+# Their setup stays timed, so that the repair keeps it.
+if {$step in {slow fast}} {
   set core_registers [all_registers -clock core_clk]
-  set_false_path -from $core_registers -to $core_registers
+  set_false_path -hold -from $core_registers -to $core_registers
 }
 estimate_parasitics -global_routing
 
@@ -64,8 +78,4 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 3 -format end
 
-if {$step eq "core"} {
-  write_db $::env(RESULTS_DIR)/5_1_hold_core.odb
-} else {
-  write_db $::env(RESULTS_DIR)/5_1_hold_route.odb
-}
+write_db $::env(RESULTS_DIR)/[dict get $outputs $step]

@@ -21,6 +21,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_global.odb 5_1_grt.sdc
+# Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -55,8 +57,24 @@ proc view_insertion {corner} {
   }
   return [expr {($earliest + $latest) / 2.0}]
 }
-set insertion_slow [view_insertion slow]
-set insertion_fast [view_insertion fast]
+# The top's arrivals here are late at SS and early at FF, with the SDC's cell
+# and net derates on them, while the views' insertion delay has none. On
+# top-final-15's global route that put the partitions about 10 ps earlier at SS
+# against the top's mean than with both sides underated (the port-register
+# check counts midway between early and late), so the views' figures take the
+# same derate as the top's arrivals.
+proc sdc_derate {kind} {
+  set sdc [open $::env(TIMING_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp "set_timing_derate -$kind -cell_delay (\[0-9.\]+)" $text -> factor]} {
+    utl::error FLW 942 "No -$kind -cell_delay derate in $::env(TIMING_SDC)"
+  }
+  return $factor
+}
+set insertion_slow [expr {[view_insertion slow] * [sdc_derate late]}]
+set insertion_fast [expr {[view_insertion fast] * [sdc_derate early]}]
+puts [format "retap_route: partition insertion %.1f ps slow, %.1f ps fast, derated" $insertion_slow $insertion_fast]
 
 # Registers, split into free-running and gated by the clock net's driver
 set registers {}
