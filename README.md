@@ -44,6 +44,15 @@ ps (-45.9). The balance made on the global route does not hold at SS after
 extraction (partitions +44 to +60 ps off the mean), and the router's worst
 region is still the global sequencer's logic.
 
+The next pass, `top-final-16` (commit 1726934, record *Top routing*,
+section *Third pass*), pads every cell by one site in placement, spreading
+the band's logic over x = 80 to 660 um, derates the views' insertion delay
+in the balance as the top's arrivals are derated, repairs hold on the
+global route also at SS alone and in shift mode, and routes afresh after
+the hold steps. It placed at -30.2 ps (ideal clocks) and met setup and hold
+after the tree in the flow's sessions; it had not reached detailed routing
+when these figures were written, and no figure in the table comes from it.
+
 **RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
 Both levels' final netlists pass the sign-off command's equivalence and RTL
 comparison, the testbench on gates, scan shift and the four-state reset
@@ -124,17 +133,21 @@ The reference documents are the interface specification
   9% more route guides; a fresh global route after those steps gave
   `top-final-13`'s guide count back, and its router's first iteration ended
   at 17,830 violations against 23,221 on the same cells (scratch run
-  `top-grt-fresh-1`). The flow does not yet route afresh after the hold
-  steps.
+  `top-grt-fresh-1`). The flow now routes afresh after the hold steps and
+  pads every cell by one site (`top-final-16`, not yet routed).
 - The top's sign-off misses on `top-final-15` (slack, slew at 3 pins,
   routing, LVS shorts) and the own checks' misses (flat timing on the top's
   own paths, port-register arrival at SS) stand in signoff/pending with their
   figures; its DRC was still running when these records were written, and
   the DRC row still carries `top-final-13`'s figures.
 - The balance on the global route uses the global route's clock-wire
-  estimate; after extraction the register tree is about 60 ps earlier at SS
-  than that estimate, so the partitions' port registers land 44 to 60 ps late
-  at SS while FF stays within 30 ps.
+  estimate. After extraction the partitions' port registers land 44 to 60
+  ps after the top's mean at SS while FF stays within 30 ps. About 20 ps of
+  that is explained (the register tree's extracted wires put it 22 ps
+  earlier at SS, and the balance added the views' insertion delay without
+  the derate that the top's arrivals carry, now fixed); the rest is not.
+  The hold misses at SS and in shift mode after extraction do not show on
+  the global route, so they need a repair on the routed database.
 - The clock gates hang on the trunk, so their clock paths part from the
   register tree's at the clock port, and the SDC's 5% derates cost every
   check between gated and free-running registers about a tenth of the
