@@ -142,9 +142,8 @@ top-hold:
 
 # Taps, gate feeds and hold of the top on its global route: the taps and gate feeds balanced
 # on the routed clock wires (5_1_retap.odb), then hold in four sessions of hold_route.tcl (both
-# corners, SS alone, FF alone, shift mode; the last writes 5_1_hold_route.odb), then a fresh
-# global route of the result (route_guides.tcl, 5_1_guides.odb), which becomes the router's
-# 5_1_grt.odb with its date.
+# corners, SS alone, FF alone, shift mode; the last writes 5_1_hold_route.odb), which becomes
+# the router's 5_1_grt.odb with its date.
 # The global route's own database is kept as 5_1_grt_global.odb, where the balance starts; it is
 # taken again whenever 5_1_grt.odb is newer than the last 5_1_hold_route.odb.
 top-route-hold:
@@ -163,9 +162,7 @@ top-route-hold:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_shift HOLD_ROUTE_STEP=shift \
 	  SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc
 	grep -q '^hold_route shift: after repair' $(TOP_LOGS)/5_1_hold_route_shift.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/route_guides.tcl RUN_LOG_NAME_STEM=5_1_route_guides
-	grep -q '^route_guides: timing on the new route' $(TOP_LOGS)/5_1_route_guides.log
-	cp -p $(TOP_RESULTS)/5_1_guides.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp -p $(TOP_RESULTS)/5_1_hold_route.odb $(TOP_RESULTS)/5_1_grt.odb
 	touch $(TOP_RESULTS)/5_1_hold_route.done
 
 top-early:

@@ -682,8 +682,8 @@ Changes for ``top-final-16``:
    * - Hold on the global route also with SS alone and in shift mode,
        besides both corners and FF alone
      - the AXI clock's paths were repaired at FF only, and shift mode never
-   * - A fresh global route after the balance and hold steps
-       (``route_guides.tcl``)
+   * - A fresh global route after the balance and hold steps (tried, then
+       taken out of the flow, see below)
      - 433,275 guides and 17,830 first-iteration violations against 474,605
        and 23,221 on the same cells (``top-grt-fresh-1``)
 
@@ -692,3 +692,29 @@ ps, ideal clocks) against -1.9 ps in ``top-final-13``, because the padding
 spreads the band's logic from x = 220 to 500 um over x = 80 to 660 um. In
 the same 20 by 5 um windows the placed cells now reach 47% at most, before
 the tree and hold buffers.
+
+``top-final-16`` through the global route. Global routing had no overflow
+(14.4% of the resource used). The balance planned the partitions with
+the derated insertion delay (212.0 ps at SS, 118.3 ps at FF) and ended
+within 6.2 ps of the top's mean at both corners (mean 684.0 ps at SS,
+373.0 ps at FF). The hold steps read::
+
+    hold_route core: before repair  worst slack max -19.98  min -71.85
+    hold_route core: after repair   worst slack max   0.02  min  -0.63
+    hold_route slow: before repair  worst slack max   0.02  min  39.34   (no repair needed)
+    hold_route fast: before repair  worst slack min   5.31              (no repair needed)
+    hold_route shift: after repair  worst slack min   5.26
+
+A fresh global route. The fresh global route of the hold steps' database
+(639,136 guides) gave 453,046 guides and no overflow, but its timing on
+the new route read setup -99.2 ps and slew up to 587.7 ps over the 320 ps
+limit: nets that the earlier repair had buffered for their first route
+were now routed differently, for example a 130 um net of the configuration
+hub on 86 M2 and 32 M3 guides where the incremental route had used M4 to
+M6 (545.1 ps of slew at ``place9160/A``). Sourcing the platform's layer
+settings before it changed nothing (the same 571,033 um of wire), so the
+settings were already in the database. ``top-grt-fresh-1``'s lower
+violation count came with the same damage, which was not read then. The
+fresh route was taken out of the flow again; it needs slew and timing
+repair after it before it can stand. ``top-final-16``'s router was
+stopped at its start and restarted on the hold steps' own database.

@@ -47,11 +47,13 @@ region is still the global sequencer's logic.
 The next pass, `top-final-16` (commit 1726934, record *Top routing*,
 section *Third pass*), pads every cell by one site in placement, spreading
 the band's logic over x = 80 to 660 um, derates the views' insertion delay
-in the balance as the top's arrivals are derated, repairs hold on the
-global route also at SS alone and in shift mode, and routes afresh after
-the hold steps. It placed at -30.2 ps (ideal clocks) and met setup and hold
-after the tree in the flow's sessions; it had not reached detailed routing
-when these figures were written, and no figure in the table comes from it.
+in the balance as the top's arrivals are derated, and repairs hold on the
+global route also at SS alone and in shift mode. It placed at -30.2 ps
+(ideal clocks), met setup and hold after the tree, and on the global route
+(no overflow) balanced the partitions within 6.2 ps of the top's mean at
+both corners, with setup +0.02 ps and hold -0.63 ps after the hold steps.
+Its router was running when these figures were written, and no figure in
+the table comes from it.
 
 **RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
 Both levels' final netlists pass the sign-off command's equivalence and RTL
@@ -133,8 +135,11 @@ The reference documents are the interface specification
   9% more route guides; a fresh global route after those steps gave
   `top-final-13`'s guide count back, and its router's first iteration ended
   at 17,830 violations against 23,221 on the same cells (scratch run
-  `top-grt-fresh-1`). The flow now routes afresh after the hold steps and
-  pads every cell by one site (`top-final-16`, not yet routed).
+  `top-grt-fresh-1`), but with nets routed afresh on M2 and M3 that the
+  earlier repair had buffered for their first route (setup -99.2 ps and
+  slew up to 587.7 ps on `top-final-16`'s fresh route). A fresh route needs
+  slew and timing repair after it and is not in the flow. The flow now
+  pads every cell by one site (`top-final-16`).
 - The top's sign-off misses on `top-final-15` (slack, slew at 3 pins,
   routing, LVS shorts) and the own checks' misses (flat timing on the top's
   own paths, port-register arrival at SS) stand in signoff/pending with their
