@@ -718,3 +718,27 @@ violation count came with the same damage, which was not read then. The
 fresh route was taken out of the flow again; it needs slew and timing
 repair after it before it can stand. ``top-final-16``'s router was
 stopped at its start and restarted on the hold steps' own database.
+
+Routed-database ECO, second trial. The first trial's router took every
+net again because the routed database still carried the global router's
+guides for every net. In OpenROAD's detailed router, a net whose wires
+decode is marked as initially routed (``io::Parser::updateNetRouting``),
+the first iterations then run in incremental mode and skip such nets
+(``FlexDR::main``, ``FlexDRWorker::initNetObjs``), but track assignment
+adds its tracks to every guided net whatever its wires
+(``FlexDR::initFromTA``), so each kept net got a second set of wires.
+The second trial, on ``top-final-15``'s routed database with its own
+padding, cleared the guides of every net that kept its wires and removed
+the wires of the touched ones. Its two-corner session read::
+
+    eco core: before repair  worst slack max -43.46  min -10.16  tns min -152.80
+    [INFO RSZ-0038] Inserted 48 buffers in 45 nets.
+    [INFO RSZ-0032] Inserted 75 hold buffers.
+    eco core: 485 nets to reroute around 225 new, moved or resized cells, 41656 nets keep their wires
+    [INFO DRT-0157] Number of guides:     8866
+
+so the router saw the touched nets' guides only, but its first iteration
+still climbed to 644,603 violations at 30% and 786,603 at 40%, and was
+stopped there. A probe without repair (21 nets rerouted) had read no
+violation at 10% before it was stopped. The cause of the rise was not
+read. No routed-database ECO is in the flow.
