@@ -727,8 +727,8 @@ the first iterations then run in incremental mode and skip such nets
 (``FlexDR::main``, ``FlexDRWorker::initNetObjs``), but track assignment
 adds its tracks to every guided net whatever its wires
 (``FlexDR::initFromTA``), so each kept net got a second set of wires.
-The second trial, on ``top-final-15``'s routed database with its own
-padding, cleared the guides of every net that kept its wires and removed
+The second trial, on ``top-final-15``'s routed database without the
+new padding (as it was placed), cleared the guides of every net that kept its wires and removed
 the wires of the touched ones. Its two-corner session read::
 
     eco core: before repair  worst slack max -43.46  min -10.16  tns min -152.80
