@@ -62,5 +62,5 @@ top-retap-7,trg_top,b9bab68 (scratch copy of top-final-13's global route),make t
 top-final-15,trg_top,7e65abf (tree and global route of b9bab68 on four threads; placement copied from top-final-13; router on eight threads with TOP_ROUTE_ITERATIONS = 1),GDS (detailed routing stopped after two iterations),-2.0 on the global route (two corners); -43.5 in sign-off (SS; 28 endpoints),-503.2 (SS; flat timing),-62.4 in sign-off (SS); -39.7 (TT); -25.7 (FF); -7.4 on the global route (two corners),0,23221 5333 (router's two iterations),,40791 (cells without taps; global route),clock slew and port skew pass; slew 3 pins over (334.9 ps); LVS 189 shorts; port registers within 30 ps at FF but +44.1 to +60.0 ps (partitions) at SS after extraction; lane inputs at FF worst +34.5 ps; scan shift and four-state reset pass
 top-final-14,trg_top,d5d0600 (tree and global route of afc10f9; placement copied from top-final-13),detailed routing stopped by hand after the router's second iteration,-7.2 (two corners after the hold session on the global route),,+4.6 (two corners); +10.1 at FF alone,0,26035 7231 (router's first two iterations),,41337 (cells without taps),partitions -11.1 to +5.4 ps SS and -0.6 to +14.8 ps FF on the global route; 551 gate delay buffers at the global sequencer's gates; superseded by top-final-15
 top-grt-fresh-1,trg_top,7e65abf + a fresh global route (scratch script; copy of top-final-15's database after its hold sessions),fresh global route then the router's first iteration on four threads,,,,0,17830 (router's first iteration; 987 at 20% and 4106 at 30%),,,433275 route guides (474605 in top-final-15 and 434403 in top-final-13); 525752 um of wire
-top-final-16,trg_top,1726934 with the fresh global route left out of the flow (synthesis and floorplan copied from top-final-15; all stages on eight threads),global route with balance and hold (router running at this commit),-30.2 placed (ideal clocks); +0.1 after the tree; +0.02 after the hold steps on the global route (two corners),-128.7 placed,-0.63 on the global route (two corners); +39.3 SS alone; +5.3 FF alone; +5.3 shift,0,,,,padding of one site in placement; cells placed over x = 80 to 660 um at 47% at most in 20 by 5 um windows; partitions within 6.2 ps of the mean at SS and FF on the global route; a fresh global route after the hold steps read setup -99.2 ps and slew 587.7 ps and was not used
+top-final-16,trg_top,1726934 with the fresh global route left out of the flow (synthesis and floorplan copied from top-final-15; all stages on eight threads),detailed routing (first iteration done; running at this commit),-30.2 placed (ideal clocks); +0.1 after the tree; +0.02 after the hold steps on the global route (two corners),-128.7 placed,-0.63 on the global route (two corners); +39.3 SS alone; +5.3 FF alone; +5.3 shift,0,25950 (router's first iteration),,,padding of one site in placement; cells placed over x = 80 to 660 um at 47% at most in 20 by 5 um windows; partitions within 6.2 ps of the mean at SS and FF on the global route; a fresh global route after the hold steps read setup -99.2 ps and slew 587.7 ps and was not used
 top-eco-2,trg_top,second eco.tcl trial (not committed; copy of top-final-15's routed database),ECO on the routed database: two-corner repair then the 485 touched nets rerouted with guides on them alone,-43.5 before repair (two corners; extracted),,-10.2 before repair (two corners; hold TNS -152.8),,786603 at 40% of the router's first iteration (stopped),,,48 repair and 75 hold buffers; 8866 guides; cause of the rise not read

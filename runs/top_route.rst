@@ -742,3 +742,14 @@ still climbed to 644,603 violations at 30% and 786,603 at 40%, and was
 stopped there. A probe without repair (21 nets rerouted) had read no
 violation at 10% before it was stopped. The cause of the rise was not
 read. No routed-database ECO is in the flow.
+
+``top-final-16``'s router, first iteration (65.8 min on eight threads)::
+
+    [INFO DRT-0199]   Number of violations = 25950.
+    Short                0   3601    142    650      6    916     28     59     35    416      8      3
+    eolKeepOut           0   6324      0   1023      0   1222      0    186      0    102      0      6
+
+The padding did not lower the count (23,221 in ``top-final-15``). M2
+pin access still leads (6,324 end-of-line keep-outs, 3,601 shorts), so the
+local cell density was not its cause. The run was still routing at the
+last commit.
