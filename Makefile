@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views top-synth top-place top-final top-hold top-route-hold top-route-resume top-early lane-image \
+	lane-views top-synth top-place top-final top-hold top-route-hold top-eco top-route-resume top-early lane-image \
 	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -128,6 +128,8 @@ top-final: top-place
 	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
 	$(TOP_FLOW) grt
 	test $(TOP_RESULTS)/5_1_hold_route.done -nt $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) top-route-hold
+	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
+	test $(TOP_RESULTS)/5_2_eco.done -nt $(TOP_RESULTS)/5_2_route.odb || $(MAKE) top-eco
 	$(TOP_FLOW) finish
 
 # Hold repair of the top after its tree: the core clock's paths with both corners loaded, so that
@@ -165,11 +167,28 @@ top-route-hold:
 	cp -p $(TOP_RESULTS)/5_1_hold_route.odb $(TOP_RESULTS)/5_1_grt.odb
 	touch $(TOP_RESULTS)/5_1_hold_route.done
 
+# ECO of the top on its routed database: extraction, then repair in func and in shift, each in a
+# session of its own (flow/trg_top/eco.tcl), then the router on the changed nets, which writes
+# 5_2_route.odb. The router's own database is kept as 5_2_route_pre_eco.odb, where the ECO starts;
+# it is taken again whenever 5_2_route.odb is newer than the last ECO.
+top-eco:
+	if ! test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || ! test -f $(TOP_RESULTS)/5_2_eco.done || \
+	  test $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_eco.done; then \
+	  cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; fi
+	rm -f $(TOP_RESULTS)/5_2_eco.done
+	for step in extract func shift route; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step ECO_STEP=$$step \
+	    SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc || exit 1; \
+	  grep -q "^eco $$step: done" $(TOP_LOGS)/5_2_eco_$$step.log || exit 1; \
+	done
+	touch $(TOP_RESULTS)/5_2_eco.done
+
 # Detailed routing of the top from the router's last snapshot, for a route cut short, then the
-# flow's fill, final report and GDS
+# ECO and the flow's fill, final report and GDS
 top-route-resume:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 	grep -q '^route_resume: from ' $(TOP_LOGS)/5_2_route_resume.log
+	$(MAKE) top-eco
 	$(TOP_FLOW) finish
 
 top-early:

@@ -1,0 +1,555 @@
+# Top ECO on the routed database
+#
+# The make target (top-eco) runs this once for each step, each in a session of its own, from
+# the router's database kept as 5_2_route_pre_eco.odb:
+#   extract  the routed database's parasitics into 5_2_eco.spef; the database is not written back
+#   func     both corners, functional constraints, extracted parasitics: register clock pins over
+#            the clock slew limit, Vt swaps on the clock paths that bring the port registers of both
+#            levels to the top's mean, the top's port registers past the port skew limit, then
+#            slew, setup and hold repair (5_2_eco_func.odb)
+#   shift    both corners, shift constraints with scan_en left free, hold repair (5_2_eco_shift.odb)
+#   route    the detailed router on the nets whose pins changed, then 5_2_route.odb
+#
+# Why the extraction has a session of its own: extract_parasitics rewrites the session's wires in
+# driver order and drops the router's patches. A DEF written from top-final-20's routed database
+# after extraction was 43% smaller than one written before it (the router's patches were gone),
+# and the router met 1.48 million markers on an ECO database that had been extracted in the
+# session that wrote it (third trial).
+#
+# Why the wires of changed nets are taken out: the router keeps every wire that it finds, so a
+# net that lost or gained pins, or whose cells moved or changed size, would keep wires to pins
+# that are no longer its own. Cells that were there before stay LOCKED while the new and resized
+# ones are legalised, so that no other net moves.
+#
+# Why shift mode leaves scan_en free: with scan_en held at 1, OpenSTA passes no clock edge
+# through the AXI clock gate (its SE pin held at 1), so the AXI slave's registers are untimed in
+# the flow's shift analysis while sign-off times them. Sign-off of top-final-20 read hold -85.9 ps
+# at SS in shift from the AXI write ports into the slave's write register, which the flow's
+# shift step had not seen. With scan_en free, both the scan and the functional captures are
+# timed against the shift clock, which only adds hold checks.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_STEP)
+set inputs {extract 5_2_route_pre_eco.odb func 5_2_route_pre_eco.odb shift 5_2_eco_func.odb route 5_2_eco_shift.odb}
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+
+if {$step eq "shift"} {
+  file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/5_2_shift.sdc
+  load_design [dict get $inputs $step] 5_2_shift.sdc
+} else {
+  load_design [dict get $inputs $step] 5_1_grt.sdc
+}
+set block [ord::get_db_block]
+
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "eco extract: done"
+  exit
+}
+
+if {$step eq "route"} {
+  set_propagated_clock [all_clocks]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  detailed_route {*}$route_args
+  # Antennas as the flow's routing step repairs them
+  set rounds 0
+  set max_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
+  while {[check_antennas] && $rounds < $max_rounds} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+  if {![design_is_routed]} {
+    error "eco route: the design has unrouted nets"
+  }
+  report_design_area
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  puts "eco route: done"
+  exit
+}
+
+# Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set ::clock_tree_built 1
+if {$step eq "shift"} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_sdc $::env(TIMING_SDC)
+  # A generated clock's latency mixes the corners in a session that loads both (see hold_route.tcl):
+  # the AXI clock's paths, which sign-off of top-final-20 passed in func, are left alone here.
+  set_false_path -from [get_clocks axi_clk]
+  set_false_path -to [get_clocks axi_clk]
+}
+set_propagated_clock [all_clocks]
+# One read for each corner: read once, the flow's final report left hold at FF 6 ps off sign-off's
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc report_step {label} {
+  puts "eco $::step: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Cells and the pins of each net, to find the nets whose wires no longer fit
+# The kit's Vt flavours of a cell share one layout, so a swap between them keeps the wires.
+proc footprint {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return [list $base {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before_insts {}
+set before_status {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [footprint $inst]
+  dict set before_status [$inst getName] [$inst getPlacementStatus]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+report_step "before repair"
+global_route -start_incremental
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]}]
+}
+# The clock net that a leaf descends from through buffers only (a gate's output, or the clock port's net)
+proc clock_root {net} {
+  set seen 0
+  while {[is_clock_buffer [set driver [driver_of $net]]] && [incr seen] < 100} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+if {$step eq "func"} {
+  # Leaves of the register trees: clock nets driven by a buffer with a scan flop among their sinks
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![is_clock_buffer [driver_of $net]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves $net [sta_pin $iterm]
+        break
+      }
+    }
+  }
+  proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] - x y
+    lassign [[$inst findITerm Y] getAvgXY] - other_x other_y
+    return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+  }
+  proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+
+  # Register clock pins over ECO_CLOCK_SLEW ps at SS (sign-off's limit is 60 ps at TT): the pin moves
+  # to the nearest leaf of the same clock root whose registers' late arrival lies within
+  # ECO_CLOCK_MATCH ps of its own driver's output, where it would be without the long wire. Sign-off
+  # of top-final-20 read 79.1 ps at TT on a register 83.5 um from its leaf's driver (89.3 ps at SS
+  # extracted here, 25 ps of arrival after the driver), on a leaf net of three registers that the
+  # retap step's split had left; leaves of the same root stand 3 to 20 um from it.
+  set moved 0
+  dict for {net probe} $leaves {
+    set driver [driver_of $net]
+    set arrival [late_arrival [get_pins [$driver getName]/Y]]
+    set root [clock_root $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [pin_slew [sta_pin $iterm]]
+      if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+      set own [distance $iterm $driver]
+      set best ""
+      set best_distance [expr {$own / 2}]
+      dict for {other other_probe} $leaves {
+        if {$other eq $net} continue
+        set other_distance [distance $iterm [driver_of $other]]
+        if {$other_distance >= $best_distance} continue
+        if {abs([late_arrival $other_probe] - $arrival) > $::env(ECO_CLOCK_MATCH)} continue
+        if {[clock_root $other] ne $root} continue
+        set best $other
+        set best_distance $other_distance
+      }
+      set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best eq ""} {
+        puts [format "eco func: clock pin %s at %.1f ps, %.1f um from its driver: no nearer leaf of the same root" \
+          $label $slew [expr {$own / 1000.0}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "eco func: clock pin %s at %.1f ps moved from %s (%.1f um) to %s (%.1f um)" $label $slew \
+        [$net getName] [expr {$own / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+  }
+  puts "eco func: $moved register clock pins moved to a nearer leaf"
+
+  # Port-register balance by Vt swaps on the clock paths. The lanes' port registers and the top's
+  # are to lie within 30 ps of the top's mean arrival at every corner. On top-final-20's routed
+  # and extracted database the lanes' port registers lay +16.9 to +40.3 ps from the mean at SS on
+  # average (+1.8 to +17.1 ps at FF), and the top's registers that face the lanes -23.4 ps at SS
+  # on average (-46.8 ps at worst), because the global route's estimate had put the top's
+  # register tree about 33 ps later at SS than extraction does. A buffer of the kit swapped
+  # between its Vt flavours keeps its layout, and so its wires and extracted parasitics: here a
+  # BUFx4 on a lane's tap takes about 33 ps at SS and 17 ps at FF in RVT, 21 and 13 ps in SLVT.
+  # Each lane's tap buffers and each leaf driver of the top's port registers take the flavours
+  # that bring their registers nearest the mean at both corners, one swap at a time.
+  proc mid_arrival {pin} {
+    get_property $pin arrival_max_rise
+    set result {}
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $found core_clk]} {
+      dict for {corner time} [dict get $found core_clk] {
+        dict set result $corner [sta::time_sta_ui $time]
+      }
+    }
+    return $result
+  }
+  proc core_means {} {
+    lassign [::clock_arrival::measure core_clk] - - means
+    return [dict map {corner time} $means {sta::time_sta_ui $time}]
+  }
+  # Worst distance from the mean over the corners, of a dict corner -> offset
+  proc spread {offsets} {
+    set worst 0.0
+    dict for {corner offset} $offsets {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+    return $worst
+  }
+  proc flavours {inst} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base vt]} {
+      return {}
+    }
+    set result {}
+    foreach other {L R SL} {
+      if {$other ne $vt} {
+        lappend result ${base}_ASAP7_75t_$other
+      }
+    }
+    return $result
+  }
+  # Try every other flavour of each instance, one at a time, and keep the best while it gains;
+  # cost is a command that returns the figure to bring down
+  proc swap_greedy {insts cost} {
+    set now [{*}$cost]
+    set swaps 0
+    while {1} {
+      set best_cost $now
+      set best {}
+      foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        foreach other [flavours $inst] {
+          replace_cell [$inst getName] $other
+          set trial [{*}$cost]
+          if {$trial < $best_cost - 0.5} {
+            set best_cost $trial
+            set best [list $inst $other]
+          }
+          replace_cell [$inst getName] $master
+        }
+      }
+      if {$best eq ""} break
+      replace_cell [[lindex $best 0] getName] [lindex $best 1]
+      set now $best_cost
+      incr swaps
+    }
+    return [list $now $swaps]
+  }
+
+  set means [core_means]
+  # The lanes: the partition's port registers lie ECO_LANE_PORT_FACTOR times the midpoint of its
+  # view's clock insertion after its clock pin (on top-final-20, flat timing put them 213.9 ps after
+  # the pin at SS and 129.8 ps at FF, against midpoints of 201.9 and 124.5 ps)
+  proc view_insertion {corner} {
+    set view [open $::env(LANE_VIEWS)/trg_lane_${corner}.lib]
+    set text [read $view]
+    close $view
+    if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> earliest latest]} {
+      utl::error FLW 943 "No clock tree path in the partition's $corner view"
+    }
+    return [expr {$::env(ECO_LANE_PORT_FACTOR) * ($earliest + $latest) / 2.0}]
+  }
+  set insertion [dict create WC [view_insertion slow] BC [view_insertion fast]]
+  proc lane_offsets {lane} {
+    set result {}
+    dict for {corner time} [mid_arrival [get_pins [$lane getName]/clk]] {
+      dict set result $corner [expr {$time + [dict get $::insertion $corner] - [dict get $::means $corner]}]
+    }
+    return $result
+  }
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "trg_lane"} continue
+    set chain {}
+    set net [[$lane findITerm clk] getNet]
+    while {[is_clock_buffer [set driver [driver_of $net]]] && [string match clock_tap_* [$driver getName]]} {
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set before [lane_offsets $lane]
+    lassign [swap_greedy $chain [list apply {{lane} {spread [lane_offsets $lane]}} $lane]] - swaps
+    set after [lane_offsets $lane]
+    puts [format "eco func: lane %s port registers %+.1f ps at SS and %+.1f ps at FF, after %d Vt swaps on its %d tap buffers %+.1f and %+.1f ps" \
+      [$lane getName] [dict get $before WC] [dict get $before BC] $swaps [llength $chain] [dict get $after WC] [dict get $after BC]]
+  }
+
+  # The top's registers on the lanes' pins and on the top's ports, by leaf net
+  set lane_inputs {}
+  set lane_outputs {}
+  foreach lane [get_cells -filter "ref_name == trg_lane"] {
+    foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+      if {[get_name $pin] ni {clk scan_en}} {
+        lappend lane_inputs $pin
+      }
+    }
+    lappend lane_outputs {*}[get_pins -of_objects $lane -filter "direction == output"]
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk scan_en rst_n axi_rst_n}} {
+      lappend ports $port
+    }
+  }
+  set leaf_registers {}
+  foreach pin [concat [get_fanin -to $lane_inputs -startpoints_only -flat] [get_fanout -from $lane_outputs -endpoints_only -flat] \
+      [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} continue
+    set register [string range $name 0 [expr {[string last / $name] - 1}]]
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin eq ""} continue
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {[is_clock_buffer [driver_of $net]] && [dict exists [mid_arrival $clock_pin] WC]} {
+      dict set leaf_registers $net $register $clock_pin
+    }
+  }
+  proc leaf_spread {clock_pins} {
+    set worst 0.0
+    foreach clock_pin $clock_pins {
+      set offsets {}
+      dict for {corner time} [mid_arrival $clock_pin] {
+        dict set offsets $corner [expr {$time - [dict get $::means $corner]}]
+      }
+      set worst [expr {max($worst, [spread $offsets])}]
+    }
+    return $worst
+  }
+  proc count_over {leaf_registers window} {
+    set over 0
+    set total 0
+    dict for {net registers} $leaf_registers {
+      dict for {register clock_pin} $registers {
+        incr total
+        if {[leaf_spread [list $clock_pin]] > $window} {
+          incr over
+        }
+      }
+    }
+    return "$over of $total"
+  }
+  set means [core_means]
+  puts "eco func: top port registers over 30 ps from the mean at SS or FF: [count_over $leaf_registers 30] before the leaf swaps"
+  set swapped 0
+  dict for {net registers} $leaf_registers {
+    set clock_pins [dict values $registers]
+    if {[leaf_spread $clock_pins] <= $::env(ECO_PORT_AIM)} continue
+    lassign [swap_greedy [list [driver_of $net]] [list leaf_spread $clock_pins]] - swaps
+    incr swapped $swaps
+  }
+  set means [core_means]
+  puts "eco func: top port registers over 30 ps from the mean at SS or FF: [count_over $leaf_registers 30] after $swapped Vt swaps of leaf drivers"
+  # Then the buffers one and two levels above the leaves, on all the port registers below each,
+  # leaving out the trunk, the taps, the root's delays and the gate feeds, which many share
+  set level_registers $leaf_registers
+  foreach level {1 2} {
+    set upper {}
+    dict for {net registers} $level_registers {
+      set parent [[[driver_of $net] findITerm A] getNet]
+      set driver [driver_of $parent]
+      if {![is_clock_buffer $driver] || [regexp {^clock_(trunk|tap|register_root|gate)} [$driver getName]]} continue
+      dict for {register clock_pin} $registers {
+        dict set upper $parent $register $clock_pin
+      }
+    }
+    set swapped 0
+    dict for {net registers} $upper {
+      set clock_pins [dict values $registers]
+      if {[leaf_spread $clock_pins] <= $::env(ECO_PORT_AIM)} continue
+      lassign [swap_greedy [list [driver_of $net]] [list leaf_spread $clock_pins]] - swaps
+      incr swapped $swaps
+    }
+    set means [core_means]
+    puts "eco func: top port registers over 30 ps from the mean at SS or FF: [count_over $leaf_registers 30] after $swapped Vt swaps of buffers $level levels above the leaves"
+    set level_registers $upper
+  }
+  puts [format "eco func: the top's mean %.1f ps at SS and %.1f ps at FF" [dict get $means WC] [dict get $means BC]]
+
+  # The top's port registers past ECO_PORT_SKEW ps from the core clock's mean at either corner
+  # (sign-off's port skew limit is 62.5 ps at SS). A late one moves to a leaf of the same root
+  # within ECO_PORT_RADIUS um whose registers lie nearer the mean, or else its leaf driver is
+  # upsized while that brings it nearer. Sign-off of top-final-20 read one output register of the
+  # global sequencer's gated arcs 63.6 ps after the mean at SS.
+  lassign [::clock_arrival::measure core_clk] - pins means
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk scan_en rst_n axi_rst_n}} {
+      lappend ports $port
+    }
+  }
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} continue
+    set register [string range $name 0 [expr {[string last / $name] - 1}]]
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin ne "" && [dict exists $pins $clock_pin]} {
+      dict set port_registers $register $clock_pin
+    }
+  }
+  puts "eco func: [dict size $port_registers] port registers on core_clk"
+  # Worst offset from the mean over the corners, in ps, with the timing brought up to date
+  proc worst_offset {clock_pin means} {
+    sta::worst_slack_cmd max
+    set worst 0.0
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] core_clk] {
+      set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    return $worst
+  }
+  set sizes {BUFx8 BUFx12 BUFx12f BUFx16f}
+  dict for {register clock_pin} $port_registers {
+    set offset [worst_offset $clock_pin $means]
+    if {abs($offset) <= $::env(ECO_PORT_SKEW)} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$offset < 0 || ![is_clock_buffer $driver]} {
+      puts [format "eco func: port register %s at %+.1f ps, not mended" $register $offset]
+      continue
+    }
+    set best $offset
+    set best_leaf ""
+    set root [clock_root $net]
+    dict for {other other_probe} $leaves {
+      if {$other eq $net || [distance $iterm [driver_of $other]] > 1000 * $::env(ECO_PORT_RADIUS)} continue
+      if {[clock_root $other] ne $root} continue
+      set other_offset [worst_offset $other_probe $means]
+      if {abs($other_offset) < abs($best)} {
+        set best $other_offset
+        set best_leaf $other
+      }
+    }
+    if {$best_leaf ne ""} {
+      $iterm disconnect
+      $iterm connect $best_leaf
+      puts [format "eco func: port register %s at %+.1f ps moved from %s to %s, whose registers lie at %+.1f ps" \
+        $register $offset [$net getName] [$best_leaf getName] $best]
+      continue
+    }
+    regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> size vt
+    set best_master [[$driver getMaster] getName]
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      replace_cell [$driver getName] ${larger}_ASAP7_75t_$vt
+      set now [worst_offset $clock_pin $means]
+      if {abs($now) < abs($best)} {
+        set best $now
+        set best_master ${larger}_ASAP7_75t_$vt
+      }
+    }
+    replace_cell [$driver getName] $best_master
+    puts [format "eco func: port register %s at %+.1f ps, its leaf driver %s now %s, %+.1f ps" \
+      $register $offset [$driver getName] $best_master $best]
+  }
+
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Legalise the new and resized cells with every other cell held where it is
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [footprint $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_status $name]} {
+    $inst setPlacementStatus [dict get $before_status $name]
+  }
+}
+check_placement -verbose
+puts "eco $step: $held cells held in place while the new and resized ones were legalised"
+
+# Take out the wires of every net whose pins changed, or whose cells moved or changed layout
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [footprint $inst]} {
+    dict set changed $name 1
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco $step: [dict size $changed] cells new, moved or resized; wires of $destroyed nets taken out"
+global_route -end_incremental
+
+report_step "after repair (changed nets without parasitics)"
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(RESULTS_DIR)/5_2_eco_$step.odb
+puts "eco $step: done"
