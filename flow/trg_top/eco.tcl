@@ -54,7 +54,55 @@ if {$step eq "route"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-  detailed_route {*}$route_args
+  # The router can stop with DRT-1231 at a pin without an access point, on a net that the ECO did
+  # not touch, beside a new cell (top-final-20: u_axi_slave.request_wdata[13] SI, in the third
+  # iteration). The wires of such a pin's net are taken out and the router runs again. The pins
+  # are kept in 5_2_eco_route_pins.txt, so that a later run of this step on the same database
+  # takes their wires out before its first try.
+  set pins_file $::env(RESULTS_DIR)/5_2_eco_route_pins.txt
+  proc clear_pin_nets {names} {
+    set cleared 0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco route: no pin $name"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    return $cleared
+  }
+  if {[file exists $pins_file] && [file mtime $pins_file] >= [file mtime $::env(RESULTS_DIR)/5_2_eco_shift.odb]} {
+    set known [split [string trim [read [set channel [open $pins_file]]]] "\n"]
+    close $channel
+    puts "eco route: wires of [clear_pin_nets $known] nets taken out at [llength $known] pins that an earlier try met without access"
+  } else {
+    file delete $pins_file
+  }
+  set log_file $::env(LOG_DIR)/5_2_eco_route.log
+  for {set try 1} {1} {incr try} {
+    flush stdout
+    set log_start [file size $log_file]
+    if {![catch {detailed_route {*}$route_args} message]} break
+    flush stdout
+    after 2000
+    set channel [open $log_file]
+    seek $channel $log_start
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    set names [lsort -unique [lmap {whole name} $found {set name}]]
+    if {$try >= 3 || ![llength $names]} {
+      error "eco route: $message"
+    }
+    set channel [open $pins_file a]
+    puts $channel [join $names "\n"]
+    close $channel
+    puts "eco route: try $try stopped at [llength $names] pins without access ([join $names {, }]); wires of [clear_pin_nets $names] nets taken out"
+  }
   # Antennas as the flow's routing step repairs them
   set rounds 0
   set max_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
@@ -75,6 +123,9 @@ if {$step eq "route"} {
 
 # Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The flow's cells only: the platform bars the *xp* cells, and a first trial of this step's slew
+# repair put an HB1xp67 on a 90 um net
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   read_sdc $::env(SHIFT_SDC)
@@ -127,7 +178,11 @@ foreach net [$block getNets] {
 }
 
 report_step "before repair"
-global_route -start_incremental
+# The incremental global route watches every change from here on, and routes again each net that
+# a change touches; in func the Vt swaps come first, so that their nets keep wires and parasitics
+if {$step ne "func"} {
+  global_route -start_incremental
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -176,48 +231,6 @@ if {$step eq "func"} {
     return [get_property $pin arrival_max_rise]
   }
 
-  # Register clock pins over ECO_CLOCK_SLEW ps at SS (sign-off's limit is 60 ps at TT): the pin moves
-  # to the nearest leaf of the same clock root whose registers' late arrival lies within
-  # ECO_CLOCK_MATCH ps of its own driver's output, where it would be without the long wire. Sign-off
-  # of top-final-20 read 79.1 ps at TT on a register 83.5 um from its leaf's driver (89.3 ps at SS
-  # extracted here, 25 ps of arrival after the driver), on a leaf net of three registers that the
-  # retap step's split had left; leaves of the same root stand 3 to 20 um from it.
-  set moved 0
-  dict for {net probe} $leaves {
-    set driver [driver_of $net]
-    set arrival [late_arrival [get_pins [$driver getName]/Y]]
-    set root [clock_root $net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [pin_slew [sta_pin $iterm]]
-      if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
-      set own [distance $iterm $driver]
-      set best ""
-      set best_distance [expr {$own / 2}]
-      dict for {other other_probe} $leaves {
-        if {$other eq $net} continue
-        set other_distance [distance $iterm [driver_of $other]]
-        if {$other_distance >= $best_distance} continue
-        if {abs([late_arrival $other_probe] - $arrival) > $::env(ECO_CLOCK_MATCH)} continue
-        if {[clock_root $other] ne $root} continue
-        set best $other
-        set best_distance $other_distance
-      }
-      set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$best eq ""} {
-        puts [format "eco func: clock pin %s at %.1f ps, %.1f um from its driver: no nearer leaf of the same root" \
-          $label $slew [expr {$own / 1000.0}]]
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-      puts [format "eco func: clock pin %s at %.1f ps moved from %s (%.1f um) to %s (%.1f um)" $label $slew \
-        [$net getName] [expr {$own / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
-    }
-  }
-  puts "eco func: $moved register clock pins moved to a nearer leaf"
-
   # Port-register balance by Vt swaps on the clock paths. The lanes' port registers and the top's
   # are to lie within 30 ps of the top's mean arrival at every corner. On top-final-20's routed
   # and extracted database the lanes' port registers lay +16.9 to +40.3 ps from the mean at SS on
@@ -227,7 +240,9 @@ if {$step eq "func"} {
   # between its Vt flavours keeps its layout, and so its wires and extracted parasitics: here a
   # BUFx4 on a lane's tap takes about 33 ps at SS and 17 ps at FF in RVT, 21 and 13 ps in SLVT.
   # Each lane's tap buffers and each leaf driver of the top's port registers take the flavours
-  # that bring their registers nearest the mean at both corners, one swap at a time.
+  # that bring their registers nearest the mean at both corners, one swap at a time. The swaps
+  # come before the incremental global route starts, which would route their nets again: in a
+  # first trial, with the route started before them, 170 clock nets lost their wires that way.
   proc mid_arrival {pin} {
     get_property $pin arrival_max_rise
     set result {}
@@ -418,18 +433,59 @@ if {$step eq "func"} {
   }
   puts [format "eco func: the top's mean %.1f ps at SS and %.1f ps at FF" [dict get $means WC] [dict get $means BC]]
 
-  # The top's port registers past ECO_PORT_SKEW ps from the core clock's mean at either corner
-  # (sign-off's port skew limit is 62.5 ps at SS). A late one moves to a leaf of the same root
-  # within ECO_PORT_RADIUS um whose registers lie nearer the mean, or else its leaf driver is
-  # upsized while that brings it nearer. Sign-off of top-final-20 read one output register of the
-  # global sequencer's gated arcs 63.6 ps after the mean at SS.
-  lassign [::clock_arrival::measure core_clk] - pins means
-  set ports {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni {clk scan_en rst_n axi_rst_n}} {
-      lappend ports $port
+  global_route -start_incremental
+
+  # Register clock pins over ECO_CLOCK_SLEW ps at SS (sign-off's limit is 60 ps at TT): the pin moves
+  # to the nearest leaf of the same clock root whose registers' late arrival lies within
+  # ECO_CLOCK_MATCH ps of its own driver's output, where it would be without the long wire. Sign-off
+  # of top-final-20 read 79.1 ps at TT on a register 83.5 um from its leaf's driver (89.3 ps at SS
+  # extracted here, 25 ps of arrival after the driver), on a leaf net of three registers that the
+  # retap step's split had left; leaves of the same root stand 3 to 20 um from it.
+  set moved 0
+  dict for {net probe} $leaves {
+    set driver [driver_of $net]
+    set arrival [late_arrival [get_pins [$driver getName]/Y]]
+    set root [clock_root $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [pin_slew [sta_pin $iterm]]
+      if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+      set own [distance $iterm $driver]
+      set best ""
+      set best_distance [expr {$own / 2}]
+      dict for {other other_probe} $leaves {
+        if {$other eq $net} continue
+        set other_distance [distance $iterm [driver_of $other]]
+        if {$other_distance >= $best_distance} continue
+        if {abs([late_arrival $other_probe] - $arrival) > $::env(ECO_CLOCK_MATCH)} continue
+        if {[clock_root $other] ne $root} continue
+        set best $other
+        set best_distance $other_distance
+      }
+      set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best eq ""} {
+        puts [format "eco func: clock pin %s at %.1f ps, %.1f um from its driver: no nearer leaf of the same root" \
+          $label $slew [expr {$own / 1000.0}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "eco func: clock pin %s at %.1f ps moved from %s (%.1f um) to %s (%.1f um)" $label $slew \
+        [$net getName] [expr {$own / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
     }
   }
+  puts "eco func: $moved register clock pins moved to a nearer leaf"
+
+  # The top's port registers (those on the top's ports) still past ECO_PORT_SKEW ps from the core
+  # clock's mean at either corner. One moves to a leaf of the same root within ECO_PORT_RADIUS um
+  # whose registers lie nearer the mean, or, if it is late, to the net above its leaf driver,
+  # which spares it that buffer's delay, whichever lies nearest; a late one with neither gets a
+  # larger leaf driver while that brings it nearer. Sign-off of top-final-20 read one output
+  # register of the global sequencer's gated arcs 63.6 ps after the mean at SS (limit 62.5 ps),
+  # and after the Vt swaps above the flat port-register check of top-final-23 still read three of
+  # them +45.6 to +49.5 ps and one input register +32.5 ps from the mean at SS.
+  lassign [::clock_arrival::measure core_clk] - pins means_s
   set port_registers {}
   foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
     set name [get_full_name $pin]
@@ -440,13 +496,13 @@ if {$step eq "func"} {
       dict set port_registers $register $clock_pin
     }
   }
-  puts "eco func: [dict size $port_registers] port registers on core_clk"
+  puts "eco func: [dict size $port_registers] port registers of the top's ports on core_clk"
   # Worst offset from the mean over the corners, in ps, with the timing brought up to date
-  proc worst_offset {clock_pin means} {
+  proc worst_offset {clock_pin means_s} {
     sta::worst_slack_cmd max
     set worst 0.0
     dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] core_clk] {
-      set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+      set offset [sta::time_sta_ui [expr {$time - [dict get $means_s $corner]}]]
       if {abs($offset) > abs($worst)} {
         set worst $offset
       }
@@ -455,39 +511,50 @@ if {$step eq "func"} {
   }
   set sizes {BUFx8 BUFx12 BUFx12f BUFx16f}
   dict for {register clock_pin} $port_registers {
-    set offset [worst_offset $clock_pin $means]
+    set offset [worst_offset $clock_pin $means_s]
     if {abs($offset) <= $::env(ECO_PORT_SKEW)} continue
     set iterm [sta::sta_to_db_pin $clock_pin]
     set net [$iterm getNet]
     set driver [driver_of $net]
-    if {$offset < 0 || ![is_clock_buffer $driver]} {
-      puts [format "eco func: port register %s at %+.1f ps, not mended" $register $offset]
+    if {![is_clock_buffer $driver]} {
+      puts [format "eco func: port register %s at %+.1f ps, not mended: no buffer drives its clock" $register $offset]
       continue
     }
     set best $offset
-    set best_leaf ""
+    set best_net ""
     set root [clock_root $net]
     dict for {other other_probe} $leaves {
       if {$other eq $net || [distance $iterm [driver_of $other]] > 1000 * $::env(ECO_PORT_RADIUS)} continue
       if {[clock_root $other] ne $root} continue
-      set other_offset [worst_offset $other_probe $means]
+      set other_offset [worst_offset $other_probe $means_s]
       if {abs($other_offset) < abs($best)} {
         set best $other_offset
-        set best_leaf $other
+        set best_net $other
       }
     }
-    if {$best_leaf ne ""} {
+    if {$offset > 0} {
+      set parent_offset [worst_offset [get_pins [$driver getName]/A] $means_s]
+      if {abs($parent_offset) < abs($best)} {
+        set best $parent_offset
+        set best_net [[$driver findITerm A] getNet]
+      }
+    }
+    if {$best_net ne ""} {
       $iterm disconnect
-      $iterm connect $best_leaf
-      puts [format "eco func: port register %s at %+.1f ps moved from %s to %s, whose registers lie at %+.1f ps" \
-        $register $offset [$net getName] [$best_leaf getName] $best]
+      $iterm connect $best_net
+      puts [format "eco func: port register %s at %+.1f ps moved from %s to %s, %+.1f ps there before the move" \
+        $register $offset [$net getName] [$best_net getName] $best]
+      continue
+    }
+    if {$offset < 0} {
+      puts [format "eco func: port register %s at %+.1f ps, not mended: no later leaf nearby" $register $offset]
       continue
     }
     regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> size vt
     set best_master [[$driver getMaster] getName]
     foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
       replace_cell [$driver getName] ${larger}_ASAP7_75t_$vt
-      set now [worst_offset $clock_pin $means]
+      set now [worst_offset $clock_pin $means_s]
       if {abs($now) < abs($best)} {
         set best $now
         set best_master ${larger}_ASAP7_75t_$vt
@@ -501,27 +568,71 @@ if {$step eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin 0 -verbose
 }
+# Hold into the top's registers from the partitions' outputs reads worse in flat timing than here
+# through the lane's views: on top-final-23, flat timing read -1.2 ps at FF into lane 0's gather
+# where this session had left +5.0 ps. Their clock pins get ECO_LANE_HOLD_MARGIN ps more hold
+# uncertainty than the clock's own for the repair (a pin's uncertainty stands in for its clock's,
+# so setup keeps the clock's figure).
+if {$step eq "func"} {
+  set lane_captures {}
+  foreach pin [get_fanout -from $lane_outputs -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} continue
+    set clock_pin [get_pins -quiet [string range $name 0 [expr {[string last / $name] - 1}]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set lane_captures [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set sdc [open $::env(TIMING_SDC)]
+  set text [read $sdc]
+  close $sdc
+  foreach kind {setup hold} {
+    if {![regexp "set_clock_uncertainty -$kind (\[0-9.\]+) \\\[get_clocks core_clk\\\]" $text -> ${kind}_uncertainty]} {
+      utl::error FLW 944 "No -$kind uncertainty for core_clk in $::env(TIMING_SDC)"
+    }
+  }
+  set hold_uncertainty [expr {$hold_uncertainty + $::env(ECO_LANE_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $hold_uncertainty [dict values $lane_captures]
+  set_clock_uncertainty -setup $setup_uncertainty [dict values $lane_captures]
+  puts [format "eco func: hold uncertainty %.1f ps at the %d registers that capture from the partitions" \
+    $hold_uncertainty [dict size $lane_captures]]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Legalise the new and resized cells with every other cell held where it is
-set held 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [footprint $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr held
+proc legalise {} {
+  global block before_insts before_status step
+  set held 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [footprint $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_status $name]} {
-    $inst setPlacementStatus [dict get $before_status $name]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_status $name]} {
+      $inst setPlacementStatus [dict get $before_status $name]
+    }
   }
+  check_placement -verbose
+  puts "eco $step: $held cells held in place while the new and resized ones were legalised"
 }
-check_placement -verbose
-puts "eco $step: $held cells held in place while the new and resized ones were legalised"
+legalise
+global_route -end_incremental
+
+# Slew and capacitance once more, on the placement's estimate of every net: the nets that the
+# repair made have no extracted parasitics, and on top-final-23 a slew buffer that repair_design
+# had put on a 90 um net read 497.7 ps at its loads once routed (limit 320 ps). The global route's
+# estimate cannot serve, since the incremental global route holds no route for the nets that it
+# did not touch (RSZ-0074).
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+legalise
 
 # Take out the wires of every net whose pins changed, or whose cells moved or changed layout
 set changed {}
@@ -531,9 +642,11 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
+# (the incremental global route has taken out the wires of the nets that it routed again by then)
 set destroyed 0
+set bare 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  if {[$net isSpecial]} continue
   set name [$net getName]
   set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
@@ -541,15 +654,18 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched} {
+  if {!$touched} continue
+  if {[set wire [$net getWire]] eq "NULL"} {
+    incr bare
+  } else {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco $step: [dict size $changed] cells new, moved or resized; wires of $destroyed nets taken out"
+puts "eco $step: [dict size $changed] cells new, moved or resized; of their nets $bare had no wires left and the wires of $destroyed were taken out"
 global_route -end_incremental
 
-report_step "after repair (changed nets without parasitics)"
+report_step "after repair (the placement's estimate of every net)"
 report_checks -path_delay min -group_path_count 5 -format end
 write_db $::env(RESULTS_DIR)/5_2_eco_$step.odb
 puts "eco $step: done"
