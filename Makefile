@@ -178,7 +178,11 @@ top-eco:
 	rm -f $(TOP_RESULTS)/5_2_eco.done
 	for step in extract func shift route; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step ECO_STEP=$$step \
-	    SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc || exit 1; \
+	    SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc || \
+	  if test $$step = route && grep -q '^eco route: stopped at .* pins without access' $(TOP_LOGS)/5_2_eco_route.log; then \
+	    cp $(TOP_LOGS)/5_2_eco_route.log $(TOP_LOGS)/5_2_eco_route_try1.log; \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_route ECO_STEP=route || exit 1; \
+	  else exit 1; fi; \
 	  grep -q "^eco $$step: done" $(TOP_LOGS)/5_2_eco_$$step.log || exit 1; \
 	done
 	touch $(TOP_RESULTS)/5_2_eco.done

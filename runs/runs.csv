@@ -73,8 +73,9 @@ top-final-20,trg_top,"cec7b5a (the hold steps of top-final-18 global route again
 lane-final-6-signoff,trg_lane,ef608f3 (the lane of lane-final-6),full sign-off (signoff run -j 6 --record): SIGNOFF PASS,,,,,0 (routing check); drc passed,,,27 checks pass; the figures it wrote to runs/signoff.csv equal lane-final-5's
 top-eco-3,trg_top,scratch eco.tcl on a copy of top-final-18's routed database (not committed),"ECO: extraction, repair at SS and FF with incremental global routing, then the router",-9.43 before and +9.50 after repair (SS; touched nets without parasitics),,-90.97 before and +5.69 after repair (SS); -11.82 at FF before,,1483595 after the router's first iteration (558938 at 30%); the session then crashed (exit 139),,,"19 slew buffers, 65 hold buffers at SS; 609002 guides; not in the flow"
 top-final-20-signoff,trg_top,cec7b5a,"full sign-off (signoff run -j 12 --record): SIGNOFF FAIL (23 pass; routing, drc and lvs fail only on their emptied pending rows; slack, clocks and electrical open)",setup passes (SS),,"func -22.7 (SS), -24.4 (TT), -25.2 (FF); shift -85.9 (SS), -57.4 (TT), -39.3 (FF)",,0 (routing check passes); DRC and LVS pass,,,"slew 324.0 ps at 1 pin; clock slew 79.1 ps at TT at 1 pin; port skew 63.6 ps at SS at 1 of 12 (at most 62.5); flat timing func hold -22.7 ps SS and -25.2 ps FF, setup +5.8 ps; port arrival at SS partitions +28.0 to +54.7 ps and at FF one top output register +31.8 ps"
-top-eco-21,trg_top,scratch copy of the first eco.tcl (working tree after c627952) on a copy of top-final-20's routed database,"ECO: extraction in a session of its own, func and shift repair, router (stopped by hand in its first iteration)","+8.90 before and after the func repair (two corners, extracted)",,func -25.16 before and +5.02 after; shift -112.87 before and +5.02 after (scan_en free),,305 at 40% of the router's first iteration (the third trial met 558938 at 30%),,,"85 hold and 2 slew buffers in func, 88 hold buffers in shift; clock pin move and port-register upsizing found nothing (fixed in the next try); stopped for top-eco-22"
-top-eco-22,trg_top,scratch copy of eco.tcl (working tree before cecda2d) on a copy of top-final-20's routed database,ECO through the router's first iteration (stopped by hand),+8.90,,"func +5.02, shift +5.02 after repair",,1035 after the router's first iteration (14 minutes),,,clock pin of gen_lane[7] gather cfg_req_wdata[26] moved to a leaf 3.3 um away; three port-register leaf drivers upsized to BUFx12f (+58.0 to +63.6 ps became +49.5 to +51.5 ps); stopped for top-final-23
+top-eco-21,trg_top,scratch copy of the first eco.tcl (working tree after c627952) on a copy of top-final-20's routed database,"ECO: extraction in a session of its own, func and shift repair, router (stopped in its first iteration)","+8.90 before and after the func repair (two corners, extracted)",,func -25.16 before and +5.02 after; shift -112.87 before and +5.02 after (scan_en free),,305 at 40% of the router's first iteration (the third trial met 558938 at 30%),,,"85 hold and 2 slew buffers in func, 88 hold buffers in shift; clock pin move and port-register upsizing found nothing (fixed in the next try); stopped for top-eco-22"
+top-eco-22,trg_top,scratch copy of eco.tcl (working tree before cecda2d) on a copy of top-final-20's routed database,ECO through the router's first iteration (stopped),+8.90,,"func +5.02, shift +5.02 after repair",,1035 after the router's first iteration (14 minutes),,,clock pin of gen_lane[7] gather cfg_req_wdata[26] moved to a leaf 3.3 um away; three port-register leaf drivers upsized to BUFx12f (+58.0 to +63.6 ps became +49.5 to +51.5 ps); stopped for top-final-23
 top-final-23,trg_top,"cecda2d (eco.tcl as committed, with the router's retry at DRT-1231 from the working tree) on top-final-20's routed database","GDS (ECO router: 1286 512 504 13 0, 47 minutes on eight threads after a first try stopped at DRT-1231 in its third iteration)",+8.75 in the final report,0,func -25.16 before and +5.02 after repair; shift -97.04 before and +5.02 after,,0 (router); 0 antenna violations,,,"Vt swaps: 21 on the lanes' taps, 56 leaf drivers, 16 above; port registers over 30 ps in the session 338 before and 4 after, of 1098; 108 hold and 2 slew buffers in func, 81 hold buffers in shift; sign-off in top-final-23-signoff"
 top-final-23-signoff,trg_top,cecda2d (top-final-23),full sign-off (signoff run -j 10 --record): SIGNOFF FAIL (26 pass; slack and clocks fail only on their emptied pending rows; electrical open),setup +8.75 (SS),,"func +5.1 (SS), +8.3 (TT), +3.8 (FF); shift the same",,0 (routing check); DRC and LVS pass,,,slew 497.7 ps at SS at 6 pins behind two HB1xp67 that the ECO's slew repair had put on 90 um nets (the session had no dont_use); clock slew 48.4 ps at TT; port skew 49.5 ps at SS; port arrival (make port-arrival) passes at FF and fails at SS at 4 of the global sequencer's port registers (+32.5 to +49.5 ps); lanes -16.1 to +22.5 ps at SS; flat timing hold -1.2 ps at FF into lane 0's gather
-top-eco-24,trg_top,scratch copy of eco.tcl (working tree after cecda2d) on a copy of top-final-20's routed database,"ECO func and shift steps, router stopped by hand",,,,,,,,"port registers on the top's ports past 26 ps moved to the net above their leaf driver (+32.1 to +49.0 ps before, +5.0 to +12.2 ps predicted); hold margin 6 ps more into the 656 registers that capture from the partitions (235 hold buffers for 172 endpoints); set_dont_use added; 170 clock nets lost their wires to the incremental global route because the Vt swaps came after it started, so stopped for top-final-25"
+top-eco-24,trg_top,scratch copy of eco.tcl (working tree after cecda2d) on a copy of top-final-20's routed database,"ECO func and shift steps, router stopped",,,,,,,,"port registers on the top's ports past 26 ps moved to the net above their leaf driver (+32.1 to +49.0 ps before, +5.0 to +12.2 ps predicted); hold margin 6 ps more into the 656 registers that capture from the partitions (235 hold buffers for 172 endpoints); set_dont_use added; 170 clock nets lost their wires to the incremental global route because the Vt swaps came after it started, so stopped for top-final-25"
+top-final-25 (first route),trg_top,bd7ff84 (eco.tcl as committed) on a copy of top-final-20's routed database,ECO router: first try stopped at DRT-1231 in its third iteration (1395 611); the in-session second try met 1995 and stayed at 599 from its fifth iteration to its last (64); fill and GDS ran on it; set aside,,,,,599 (router; M1 and M2 spacing and shorts between gated clock nets and the rails),,,"235 hold buffers for 172 endpoints in func, 151 for 59 in shift; four port registers moved to the nets above their leaf drivers; nine clock nets without wires; the route step was run again in a fresh session"

@@ -55,14 +55,20 @@ if {$step eq "route"} {
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
   # The router can stop with DRT-1231 at a pin without an access point, on a net that the ECO did
-  # not touch, beside a new cell (top-final-20: u_axi_slave.request_wdata[13] SI, in the third
-  # iteration). The wires of such a pin's net are taken out and the router runs again. The pins
-  # are kept in 5_2_eco_route_pins.txt, so that a later run of this step on the same database
-  # takes their wires out before its first try.
+  # not touch, beside a new cell (top-final-20's database: u_axi_slave.request_wdata[13] SI, in
+  # the third iteration). The pin goes into 5_2_eco_route_pins.txt and the step stops; the make
+  # target runs it once more, and a run of this step on the same database takes the wires of
+  # those pins' nets out before it routes. A second detailed_route in the same session after
+  # DRT-1231 is not used: in top-final-25 it met 1,995 violations in its first iteration where
+  # the first try had met 1,395, and it stopped at 599 after all 65 iterations, on M1 and M2
+  # spacing between gated clock nets and the rails.
   set pins_file $::env(RESULTS_DIR)/5_2_eco_route_pins.txt
-  proc clear_pin_nets {names} {
+  if {[file exists $pins_file] && [file mtime $pins_file] >= [file mtime $::env(RESULTS_DIR)/5_2_eco_shift.odb]} {
+    set channel [open $pins_file]
+    set known [lsort -unique [split [string trim [read $channel]] "\n"]]
+    close $channel
     set cleared 0
-    foreach name $names {
+    foreach name $known {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         error "eco route: no pin $name"
@@ -73,20 +79,14 @@ if {$step eq "route"} {
         incr cleared
       }
     }
-    return $cleared
-  }
-  if {[file exists $pins_file] && [file mtime $pins_file] >= [file mtime $::env(RESULTS_DIR)/5_2_eco_shift.odb]} {
-    set known [split [string trim [read [set channel [open $pins_file]]]] "\n"]
-    close $channel
-    puts "eco route: wires of [clear_pin_nets $known] nets taken out at [llength $known] pins that an earlier try met without access"
+    puts "eco route: wires of $cleared nets taken out at [llength $known] pins that an earlier try met without access"
   } else {
     file delete $pins_file
   }
   set log_file $::env(LOG_DIR)/5_2_eco_route.log
-  for {set try 1} {1} {incr try} {
-    flush stdout
-    set log_start [file size $log_file]
-    if {![catch {detailed_route {*}$route_args} message]} break
+  flush stdout
+  set log_start [file size $log_file]
+  if {[catch {detailed_route {*}$route_args} message]} {
     flush stdout
     after 2000
     set channel [open $log_file]
@@ -95,13 +95,13 @@ if {$step eq "route"} {
     close $channel
     set found [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
     set names [lsort -unique [lmap {whole name} $found {set name}]]
-    if {$try >= 3 || ![llength $names]} {
-      error "eco route: $message"
+    if {[llength $names]} {
+      set channel [open $pins_file a]
+      puts $channel [join $names "\n"]
+      close $channel
+      puts "eco route: stopped at [llength $names] pins without access ([join $names {, }]), kept in $pins_file for the next try"
     }
-    set channel [open $pins_file a]
-    puts $channel [join $names "\n"]
-    close $channel
-    puts "eco route: try $try stopped at [llength $names] pins without access ([join $names {, }]); wires of [clear_pin_nets $names] nets taken out"
+    error "eco route: $message"
   }
   # Antennas as the flow's routing step repairs them
   set rounds 0

@@ -23,25 +23,30 @@ and passes its testbench, mutants and coverage at both levels. The lane
 `trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
 commit ad733f3, built again unchanged as `lane-final-6`) and its full
 sign-off run ends in SIGNOFF PASS (27 checks), with an empty pending list.
-The top has no signed-off layout. Its latest pass is `top-final-20`
-(commit cec7b5a), routed with no router violation and taken to GDS. Its
-band above the partitions is 50 um tall where 35 um stood before, because
-the band carries every horizontal wire of the top and the wires from the
-east lanes to the global sequencer had filled its M2 tracks; the router now
-converges in nine iterations (82 minutes on eight threads) where it met
-25,950 violations in its first iteration alone on the 35 um band. Its
-sign-off passes setup, routing, DRC, LVS, IR, power, the function, logic
-and constraint checks (23 checks), and misses hold into scan inputs in func by up to 25.2
-ps, hold from the AXI write ports in shift by up to 85.9 ps, clock slew
-and slew at 1 pin each and port skew at 1 register by 1.1 ps, as listed
-in the record *Top routing* and in signoff/pending. The top's figures in
-the table below are that run's unless a row names another.
+The top has no signed-off layout. Its latest signed pass is `top-final-23`:
+the routed database of `top-final-20` (commit cec7b5a, 0 router
+violations) taken through the new ECO stage on the routed database
+(`make top-eco`, commit cecda2d, with the router's retry at a pin without
+access point from the working tree), routed again to 0 violations and taken to
+GDS. Its sign-off passes setup (+8.75 ps at SS), hold in both modes at
+every corner (+3.8 ps at worst, at FF), clock slew, port skew, routing,
+DRC, LVS, IR, power and the function, logic and constraint checks (26
+checks), and misses slew at 6 pins (497.7 ps at SS, limit 320 ps) behind
+two weak buffers that the ECO's own slew repair put on long nets. The own
+checks on it miss hold at FF by 1.2 ps in flat timing, into two lane
+gathers from the lanes' outputs, and port-register arrival at SS at four
+of the global sequencer's port registers (+32.5 to +49.5 ps); the lanes'
+port registers now lie within -16.1 to +22.5 ps of the top's mean at SS,
+where `top-final-20` had +28.0 to +54.7 ps. The flow has the fixes for all
+three (commit bd7ff84 and later); the pass that tries them, `top-final-25`,
+is the next figure. The misses stand in signoff/pending and in the record
+*Top routing*. The top's figures in the table below are `top-final-23`'s
+unless a row names another run.
 
-The pass before, `top-final-18`, missed hold into the AXI slave by 91.0 ps
-at SS, because the hold steps at SS alone and at FF alone false-pathed hold
-among all core_clk registers, and the AXI slave's 95 registers are among
-them. The flow now keeps them. The port registers still miss at SS after
-extraction, by up to +54.7 ps in the partitions.
+The ECO stage exists because the third trial's router had climbed to 1.48
+million markers: `extract_parasitics` drops the router's patches from the
+wires of the session that it runs in, so extraction now has a session of
+its own and the repair reads its SPEF.
 
 **RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
 Both levels' final netlists pass the sign-off command's equivalence and RTL
@@ -64,13 +69,13 @@ Figures are from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top +18.4 ps | `lane-place`, `top-final-18` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup passes at SS; hold in func -22.7 ps (SS), -24.4 ps (TT), -25.2 ps (FF) into scan inputs, in shift -85.9 ps (SS), -57.4 ps (TT), -39.3 ps (FF) from the AXI write ports | `lane-final-5` sign-off, `top-final-20` sign-off |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +8.75 ps (SS), hold +5.1 ps (SS), +8.3 ps (TT), +3.8 ps (FF) in func and in shift (`top-final-20` before the ECO: hold -25.2 ps in func and -85.9 ps in shift) | `lane-final-5` sign-off, `top-final-23` sign-off |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 8.3% routed | `lane-final-5`, `top-final-18` (`make final-check`) |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: at FF partitions +7.2 to +24.8 ps and the top's -27.7 to +31.8 ps; at SS partitions +28.0 to +54.7 ps and the top's -46.8 to +63.6 ps (the balance on the global route read within 7.1 ps at both corners) | `top-final-20` (`make port-arrival`) |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations after nine iterations | `lane-final-5`, `top-final-20` |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted, after the ECO's Vt balance: at SS partitions -16.1 to +22.5 ps, the top's registers facing them -24.3 to +18.7 ps, and four of the global sequencer's port registers on the top's ports +32.5 to +49.5 ps (the rest of those within 30 ps); FF within 30 ps (worst +27.9 ps). Before the ECO (`top-final-20`) the partitions lay +28.0 to +54.7 ps at SS | `top-final-23` (`make port-arrival`) |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations after nine iterations, and again after the ECO (five iterations) | `lane-final-5`, `top-final-20`, `top-final-23` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `lane-final-5`, `top-final-18` |
 | Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs known in all 100 cycles after reset) | `lane-final-5`, `top-final-18` |
 | Withdrawn shape | in no netlist | absent from both levels' netlists and GDS and the lane's views | `lane-final-5`, `top-final-18` |
@@ -78,8 +83,8 @@ Figures are from the commit named in each row's run, listed in
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 214.38 um | `lane-final-5`, `top-place-6`, `top-final-18` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% (the top's sign-off passes it again) | `lane-final-5` sign-off, `coverage-32f3949`, `top-final-13` sign-off |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top: both pass (DRC on the deck's 317 of 1,584 windows that the run drew; no marker in a rule that stock blocks do not break) | `lane-final-5` sign-off, `top-final-20` sign-off |
-| Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF across the levels (worst +43.1 ps, lane 6); the top's own paths miss as in its sign-off | `top-final-20` (`make flat-timing`) |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top: both pass (258 rules; no marker in a rule that stock blocks do not break) | `lane-final-5` sign-off, `top-final-23` sign-off |
+| Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF across the levels (worst +51.0 ps, lane 3); hold into two lane gathers from the lanes' outputs misses by 1.2 ps at FF (TNS -3.7 ps), which the lane's views read 6 ps better; SS passes (setup +8.8 ps, hold +5.1 ps) | `top-final-23` (`make flat-timing`) |
 
 ## Building
 
@@ -95,6 +100,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make lane-place`, `make lane-check` | The lane through placement, and its floorplan and scan check |
 | `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, SDC, SPEF, GDS) |
 | `make top-place`, `make top-final`, `make top-hold`, `make top-route-hold` | The top through placement, and to GDS; `top-hold` is its hold repair between the tree and routing (the core clock's paths with both corners loaded, then the rest at the fast corner alone), and `top-route-hold` balances the taps and gate feeds and repairs hold again on the global route; `top-final` runs both. `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
+| `make top-eco` | The top's ECO on its routed database (`top-final` runs it between routing and fill): extraction in a session of its own, then in func the clock pin and port-register balance by Vt swaps and moves, slew, setup and hold repair, then hold in shift, each on the extracted parasitics with both corners loaded, and the router on the changed nets |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks below (outside CI) |
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
@@ -109,24 +115,35 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top has no signed-off layout. `top-final-20` routes clean; its
-  sign-off misses (hold into scan inputs in func, hold from the AXI write
-  ports in shift, clock slew, slew and port skew at one pin or register
-  each) stand in signoff/pending with their figures, with the own checks'
-  misses (flat timing on the top's own hold paths, port-register arrival).
-  The router writes a database after every iteration, and
-  `make top-route-resume` goes on from the newest (run on the lane, not yet
-  on the top).
-- The shift-mode hold misses from the AXI write ports that sign-off reads
-  do not show in the flow's shift session or in the own flat timing, where
-  OpenSTA reads those paths as unconstrained. The cause is not read.
+- The top has no signed-off layout. `top-final-23` routes clean after the
+  ECO; its sign-off misses slew at 6 pins, and the own checks miss flat
+  hold at FF by 1.2 ps and port-register arrival at SS at four registers,
+  as signoff/pending lists with their figures. `top-final-25` runs the
+  flow's fixes for all three. The router writes a database after every
+  iteration, and `make top-route-resume` goes on from the newest (run on
+  the lane, not yet on the top).
+- The ECO's router stopped twice at DRT-1231 on the same untouched scan
+  pin beside new hold buffers (`u_axi_slave.request_wdata[13]` SI). The
+  step takes that net's wires out and routes again in a fresh session;
+  why the pin loses its access point is not read.
+- In shift mode, with `scan_en` held at 1, OpenSTA passes no clock edge
+  through the AXI clock gate, whose SE pin is held at 1, so the flow's
+  shift step on the global route (`hold_route.tcl`) and the own flat
+  timing leave the AXI slave's registers untimed while sign-off times
+  them. The ECO's shift step leaves `scan_en` free and repairs them
+  (sign-off of `top-final-23` passes hold in shift). The flow's earlier
+  shift step and the flat timing's shift session are unchanged.
 - The balance on the global route uses the global route's clock-wire
-  estimate. After extraction the partitions' port registers land +28.5 to
-  +54.4 ps after the top's mean at SS and the top's own port registers up
-  to 46.2 ps before it, while FF stays within 30 ps (`top-final-18`).
-  Extraction puts the top's register tree about 33 ps earlier at SS than
-  the global route's estimate, and the partitions' path moves little. The
-  estimate has not been correlated with extraction.
+  estimate, which puts the top's register tree about 33 ps later at SS
+  than extraction does. The ECO's Vt swaps on the extracted database
+  balance the port registers instead; the estimate has not been
+  correlated with extraction.
+- The top's hold steps between the tree and routing (`hold_core.tcl`,
+  `hold_fast.tcl`, `hold_route.tcl`) and the retap step set no dont_use, so
+  their repairs used HB4xp67 delay cells (3,820 in `top-final-20`), which
+  the platform's `*xp*` pattern bars in the stock steps. Sign-off passes
+  with them; the steps have not been changed, since that would mean
+  routing the top again. The ECO step sets the flow's dont_use.
 - The clock gates hang on the trunk, so their clock paths part from the
   register tree's at the clock port, and the SDC's 5% derates cost every
   check between gated and free-running registers about a tenth of the
@@ -136,11 +153,6 @@ The reference documents are the interface specification
   the tree step moved 72 of the 73 gates to the trunk because their
   branches landed more than 15 ps late even from the best tree buffer
   within 100 um.
-- No ECO on a routed top database is in the flow. The second trial's rise
-  of the router's count is explained in the record *Top routing*: clearing
-  the guides of the kept nets stops the router from ever ripping them up.
-  The router's own incremental mode, with all guides kept, was seen to keep
-  a routed lane's wires; an ECO script built on it has not been written.
 - The flow's sessions load both corners, and the generated AXI clock then
   takes the slow corner's latency at FF. Hold at the top is repaired with
   the AXI clock's paths left out of the two-corner session and repaired in
