@@ -79,3 +79,5 @@ top-final-23,trg_top,"cecda2d (eco.tcl as committed, with the router's retry at 
 top-final-23-signoff,trg_top,cecda2d (top-final-23),full sign-off (signoff run -j 10 --record): SIGNOFF FAIL (26 pass; slack and clocks fail only on their emptied pending rows; electrical open),setup +8.75 (SS),,"func +5.1 (SS), +8.3 (TT), +3.8 (FF); shift the same",,0 (routing check); DRC and LVS pass,,,slew 497.7 ps at SS at 6 pins behind two HB1xp67 that the ECO's slew repair had put on 90 um nets (the session had no dont_use); clock slew 48.4 ps at TT; port skew 49.5 ps at SS; port arrival (make port-arrival) passes at FF and fails at SS at 4 of the global sequencer's port registers (+32.5 to +49.5 ps); lanes -16.1 to +22.5 ps at SS; flat timing hold -1.2 ps at FF into lane 0's gather
 top-eco-24,trg_top,scratch copy of eco.tcl (working tree after cecda2d) on a copy of top-final-20's routed database,"ECO func and shift steps, router stopped",,,,,,,,"port registers on the top's ports past 26 ps moved to the net above their leaf driver (+32.1 to +49.0 ps before, +5.0 to +12.2 ps predicted); hold margin 6 ps more into the 656 registers that capture from the partitions (235 hold buffers for 172 endpoints); set_dont_use added; 170 clock nets lost their wires to the incremental global route because the Vt swaps came after it started, so stopped for top-final-25"
 top-final-25 (first route),trg_top,bd7ff84 (eco.tcl as committed) on a copy of top-final-20's routed database,ECO router: first try stopped at DRT-1231 in its third iteration (1395 611); the in-session second try met 1995 and stayed at 599 from its fifth iteration to its last (64); fill and GDS ran on it; set aside,,,,,599 (router; M1 and M2 spacing and shorts between gated clock nets and the rails),,,"235 hold buffers for 172 endpoints in func, 151 for 59 in shift; four port registers moved to the nets above their leaf drivers; nine clock nets without wires; the route step was run again in a fresh session"
+top-final-25,trg_top,763cfe9 (eco.tcl and Makefile as committed) on a copy of top-final-20's routed database,"GDS (ECO router in a fresh session after DRT-1231: 1395 611 606 8 1 1 0, 54 minutes on eight threads)",+8.98 in the final report,0,func +5.02 after repair (session),,0 (router),,40032 placed,"own checks all pass: port arrival SS partitions -15.6 to +22.7 ps, top -24.3 to +19.1 ps; FF -13.6 to +13.6 and -19.2 to +18.8 ps; flat timing, final check, withdrawn, xcheck, scan shift pass"
+top-final-25-signoff,trg_top,763cfe9 (top-final-25),"full sign-off (signoff run -j 12 --record, empty pending list): SIGNOFF PASS (29 checks); the run before it failed only on electrical's emptied pending row",setup +8.98 (SS),,"+4.9 (SS), +9.0 (TT), +1.8 (FF), func and shift",,0; DRC and LVS pass,,,clock slew 48.4 ps; port skew 47.8 ps; IR 0.50%; power 242.5 mW

@@ -18,30 +18,24 @@ coloured by unit from the lane pins at the south to the port registers at
 the north (aligner, decoder, matcher, sequencer beside the table column,
 registers, capture).
 
-**Status: the lane is signed off; the top is not.** The RTL is complete
-and passes its testbench, mutants and coverage at both levels. The lane
-`trg_lane` is routed to GDS with its hand-off views (run `lane-final-5`,
-commit ad733f3, built again unchanged as `lane-final-6`) and its full
-sign-off run ends in SIGNOFF PASS (27 checks), with an empty pending list.
-The top has no signed-off layout. Its latest signed pass is `top-final-23`:
-the routed database of `top-final-20` (commit cec7b5a, 0 router
-violations) taken through the new ECO stage on the routed database
-(`make top-eco`, commit cecda2d, with the router's retry at a pin without
-access point from the working tree), routed again to 0 violations and taken to
-GDS. Its sign-off passes setup (+8.75 ps at SS), hold in both modes at
-every corner (+3.8 ps at worst, at FF), clock slew, port skew, routing,
-DRC, LVS, IR, power and the function, logic and constraint checks (26
-checks), and misses slew at 6 pins (497.7 ps at SS, limit 320 ps) behind
-two weak buffers that the ECO's own slew repair put on long nets. The own
-checks on it miss hold at FF by 1.2 ps in flat timing, into two lane
-gathers from the lanes' outputs, and port-register arrival at SS at four
-of the global sequencer's port registers (+32.5 to +49.5 ps); the lanes'
-port registers now lie within -16.1 to +22.5 ps of the top's mean at SS,
-where `top-final-20` had +28.0 to +54.7 ps. The flow has the fixes for all
-three (commit bd7ff84 and later); the pass that tries them, `top-final-25`,
-is the next figure. The misses stand in signoff/pending and in the record
-*Top routing*. The top's figures in the table below are `top-final-23`'s
-unless a row names another run.
+**Status: both levels are signed off.** The RTL is complete and passes
+its testbench, mutants and coverage at both levels. The lane `trg_lane` is
+routed to GDS with its hand-off views (run `lane-final-5`, commit ad733f3,
+built again unchanged as `lane-final-6`) and its full sign-off run ends in
+SIGNOFF PASS (27 checks). The top `trg_top` is `top-final-25` (commit
+763cfe9): the routed database of `top-final-20` (0 router violations)
+taken through the ECO stage on the routed database (`make top-eco`),
+routed again to 0 violations and taken to GDS. Its full sign-off run ends
+in SIGNOFF PASS (29 checks): setup +8.98 ps at SS, hold in both modes at
+every corner, clock slew, port skew, slew, routing, DRC, LVS, IR, power
+and the function, logic and constraint checks. The pending list is empty.
+The own checks pass on both levels' final databases: flat timing across
+the hierarchy, port-register arrival (the lanes' port registers and the
+top's within -24.3 to +22.7 ps of the top's mean at SS and -19.2 to +18.8
+ps at FF), scan shift, the four-state reset check, the floorplan, scan and
+Vt targets and the withdrawn-shape check. The top's figures in the table
+below are `top-final-25`'s unless a row names another run; the record
+*Top routing* in runs/ has the passes before it.
 
 The ECO stage exists because the third trial's router had climbed to 1.48
 million markers: `extract_parasitics` drops the router's patches from the
@@ -69,12 +63,12 @@ Figures are from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top +18.4 ps | `lane-place`, `top-final-18` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +8.75 ps (SS), hold +5.1 ps (SS), +8.3 ps (TT), +3.8 ps (FF) in func and in shift (`top-final-20` before the ECO: hold -25.2 ps in func and -85.9 ps in shift) | `lane-final-5` sign-off, `top-final-23` sign-off |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +8.98 ps (SS), hold +4.9 ps (SS), +9.0 ps (TT), +1.8 ps (FF) in func and shift | `lane-final-5` sign-off, `top-final-25` sign-off |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
 | Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
 | SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 8.3% routed | `lane-final-5`, `top-final-18` (`make final-check`) |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted, after the ECO's Vt balance: at SS partitions -16.1 to +22.5 ps, the top's registers facing them -24.3 to +18.7 ps, and four of the global sequencer's port registers on the top's ports +32.5 to +49.5 ps (the rest of those within 30 ps); FF within 30 ps (worst +27.9 ps). Before the ECO (`top-final-20`) the partitions lay +28.0 to +54.7 ps at SS | `top-final-23` (`make port-arrival`) |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: at SS partitions -15.6 to +22.7 ps and the top's -24.3 to +19.1 ps; at FF partitions -13.6 to +13.6 ps and the top's -19.2 to +18.8 ps | `top-final-25` (`make port-arrival`) |
 | Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations after nine iterations, and again after the ECO (five iterations) | `lane-final-5`, `top-final-20`, `top-final-23` |
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `lane-final-5`, `top-final-18` |
 | Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs known in all 100 cycles after reset) | `lane-final-5`, `top-final-18` |
@@ -83,8 +77,8 @@ Figures are from the commit named in each row's run, listed in
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 214.38 um | `lane-final-5`, `top-place-6`, `top-final-18` |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% (the top's sign-off passes it again) | `lane-final-5` sign-off, `coverage-32f3949`, `top-final-13` sign-off |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top: both pass (258 rules; no marker in a rule that stock blocks do not break) | `lane-final-5` sign-off, `top-final-23` sign-off |
-| Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF across the levels (worst +51.0 ps, lane 3); hold into two lane gathers from the lanes' outputs misses by 1.2 ps at FF (TNS -3.7 ps), which the lane's views read 6 ps better; SS passes (setup +8.8 ps, hold +5.1 ps) | `top-final-23` (`make flat-timing`) |
+| DRC, LVS | no class beyond a stock block's | lane passes both; top: both pass (258 rules; no marker in a rule that stock blocks do not break) | `lane-final-5` sign-off, `top-final-25` sign-off |
+| Flat timing, hold at FF across the levels | no negative slack | passes: every lane input meets hold at FF (worst +50.2 ps, lane 3); top paths func FF hold +1.8 ps, SS setup +9.0 ps | `top-final-25` (`make flat-timing`) |
 
 ## Building
 
@@ -115,13 +109,6 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top has no signed-off layout. `top-final-23` routes clean after the
-  ECO; its sign-off misses slew at 6 pins, and the own checks miss flat
-  hold at FF by 1.2 ps and port-register arrival at SS at four registers,
-  as signoff/pending lists with their figures. `top-final-25` runs the
-  flow's fixes for all three. The router writes a database after every
-  iteration, and `make top-route-resume` goes on from the newest (run on
-  the lane, not yet on the top).
 - The ECO's router stopped twice at DRT-1231 on the same untouched scan
   pin beside new hold buffers (`u_axi_slave.request_wdata[13]` SI). The
   step takes that net's wires out and routes again in a fresh session;
