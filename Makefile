@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views top-synth top-place top-final top-hold top-route-hold top-eco top-route-resume top-early lane-image \
+	lane-views lane-views-write top-synth top-place top-final top-eco top-route-resume top-early lane-image \
 	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -41,32 +41,44 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Lane partition through placement
+# Each stage runs through scripts/stage.sh, which skips it while its inputs' content and the
+# stages before it are unchanged. The flow's own do- targets compare no dates.
 DONT_USE := '*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*'
 LANE_FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trg_lane/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/trg_lane NUM_CORES=$(JOBS) DONT_USE_CELLS=$(DONT_USE)
 LANE_RESULTS := $(BUILD)/trg_lane/results/asap7/trg_lane/base
+LANE_RTL := designs/trg_lane.json $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/trg_lane.json'))['files']))")
+LANE_STAGE := scripts/stage.sh $(BUILD)/trg_lane/stamps
 
 lane-synth:
-	$(LANE_FLOW) synth
+	$(LANE_STAGE) lane-synth $(foreach f,$(LANE_RTL) flow/trg_lane/config.mk flow/trg_lane/func.sdc flow/common/kit_macros.mk,-i $(f)) \
+	  -o $(LANE_RESULTS)/1_synth.odb -- $(LANE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	tclsh flow/common/check_withdrawn.tcl $(LANE_RESULTS)/1_2_yosys.v
 
 lane-floorplan: lane-synth
-	$(LANE_FLOW) floorplan
+	$(LANE_STAGE) lane-floorplan -a lane-synth \
+	  $(foreach f,pins floorplan macros pdn,-i flow/trg_lane/$(f).tcl) \
+	  -o $(LANE_RESULTS)/2_floorplan.odb -- $(LANE_FLOW) do-floorplan
 
 lane-gp: lane-floorplan
-	$(LANE_FLOW) $(CURDIR)/$(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-floorplan
-	$(LANE_FLOW) place
+	$(LANE_STAGE) lane-place -a lane-floorplan -i flow/common/scan_stitch.tcl \
+	  -o $(LANE_RESULTS)/3_place.odb -- $(LANE_FLOW) do-place
 
 # Lane through the clock tree, routing, fill and GDS
 lane-final: lane-place
-	$(LANE_FLOW) finish
+	$(LANE_STAGE) lane-cts -a lane-place -i flow/trg_lane/clock.tcl -i flow/trg_lane/repair.tcl \
+	  -o $(LANE_RESULTS)/4_cts.odb -- $(LANE_FLOW) do-cts
+	$(LANE_STAGE) lane-grt -a lane-cts -o $(LANE_RESULTS)/5_1_grt.odb -- $(LANE_FLOW) do-5_1_grt
+	$(LANE_STAGE) lane-route -a lane-grt -o $(LANE_RESULTS)/5_2_route.odb -- $(LANE_FLOW) do-5_2_route
+	$(LANE_STAGE) lane-finish -a lane-route -o $(LANE_RESULTS)/6_final.odb -o $(LANE_RESULTS)/6_final.gds -- \
+	  $(LANE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# Hold the placed lane to the floorplan and scan targets
 lane-check:
 	odb=$(LANE_RESULTS)/3_place.odb; test -f $$odb || odb=$(LANE_RESULTS)/3_3_place_gp.odb; \
-	CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$$odb FLOW_HOME=$(FLOW_HOME) \
+	DONT_USE_CELLS=$(DONT_USE) CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$$odb FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit flow/common/check_floorplan.tcl
 
 lane-early:
@@ -82,7 +94,13 @@ lane-early:
 # The hand-off set also takes the stage's netlist, SDC, SPEF and GDS where the stage has them.
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(BUILD)/trg_lane/views
+LANE_VIEW_AFTER = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-finish,lane-place)
 lane-views:
+	$(LANE_STAGE) lane-views-$(LANE_VIEW_STAGE) -a $(LANE_VIEW_AFTER) -i flow/trg_lane/views.sdc -i Makefile \
+	  $(foreach f,lef _slow.lib _fast.lib _typical.lib,-o $(LANE_VIEWS)/trg_lane$(if $(filter lef,$(f)),.lef,$(f))) -- \
+	  $(MAKE) lane-views-write LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) JOBS=$(JOBS)
+
+lane-views-write:
 	stage=$(LANE_VIEW_STAGE); views=$${stage%%_*}_9_views; \
 	cp $(LANE_RESULTS)/$$stage.odb $(LANE_RESULTS)/$$views.odb && \
 	cp flow/trg_lane/views.sdc $(LANE_RESULTS)/$$views.sdc && \
@@ -115,85 +133,55 @@ TOP_FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trg_to
 TOP_RESULTS := $(TOP_WORK)/results/asap7/trg_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/trg_top/base
 
+TOP_RTL := designs/trg_top.json $(RTL_FILES)
+LANE_GDS := $(LANE_RESULTS)/6_final.gds
+TOP_STAGE := scripts/stage.sh $(TOP_WORK)/stamps
+TOP_STEPS = $(TOP_RESULTS) $(TOP_LOGS) $(TOP_FLOW)
+
 top-synth:
-	$(TOP_FLOW) synth
+	$(TOP_STAGE) top-synth $(foreach f,$(TOP_RTL) flow/trg_top/config.mk flow/trg_top/synth_keep.tcl flow/trg_top/func.sdc,-i $(f)) \
+	  $(foreach f,trg_lane.lef trg_lane_slow.lib trg_lane_fast.lib,-i $(LANE_VIEWS)/$(f)) \
+	  -o $(TOP_RESULTS)/1_synth.odb -- $(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	tclsh flow/common/check_withdrawn.tcl $(TOP_RESULTS)/1_2_yosys.v
 
 top-place: top-synth
-	$(TOP_FLOW) floorplan place
+	$(TOP_STAGE) top-floorplan -a top-synth $(foreach f,die_area partitions pins pdn,-i flow/trg_top/$(f).tcl) \
+	  -i flow/common/scan_swap.tcl -o $(TOP_RESULTS)/2_floorplan.odb -- $(TOP_FLOW) do-floorplan
+	$(TOP_STAGE) top-place -a top-floorplan -i flow/trg_top/port_registers.tcl -i flow/trg_top/release_registers.tcl \
+	  -i flow/common/scan_stitch.tcl -o $(TOP_RESULTS)/3_place.odb -- $(TOP_FLOW) do-place
 
-# Top through the clock tree, routing and GDS, with the routed lane's views and layout
+# Top through the clock tree, hold repair, global route and its balance, detailed routing, the ECO
+# stage and GDS, with the routed lane's views and layout
 top-final: top-place
-	$(TOP_FLOW) cts
-	test $(TOP_RESULTS)/4_2_hold_fast.done -nt $(TOP_RESULTS)/4_1_cts.odb || $(MAKE) top-hold
-	$(TOP_FLOW) grt
-	test $(TOP_RESULTS)/5_1_hold_route.done -nt $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) top-route-hold
-	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
-	test $(TOP_RESULTS)/5_2_eco.done -nt $(TOP_RESULTS)/5_2_route.odb || $(MAKE) top-eco
-	$(TOP_FLOW) finish
+	$(TOP_STAGE) top-cts -a top-place -i flow/trg_top/clock.mk $(foreach f,clock clock_taps repair,-i flow/trg_top/$(f).tcl) \
+	  -o $(TOP_RESULTS)/4_1_cts.odb -- $(TOP_FLOW) do-cts
+	$(TOP_STAGE) top-hold -a top-cts $(foreach f,hold.sh hold_core.tcl hold_fast.tcl,-i flow/trg_top/$(f)) \
+	  -o $(TOP_RESULTS)/4_cts.odb -- bash flow/trg_top/hold.sh $(TOP_STEPS)
+	$(TOP_STAGE) top-grt -a top-hold -o $(TOP_RESULTS)/5_1_grt_global.odb -- \
+	  bash -c '$(TOP_FLOW) do-5_1_grt && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb'
+	$(TOP_STAGE) top-route-hold -a top-grt $(foreach f,route_hold.sh retap_route.tcl hold_route.tcl shift.sdc,-i flow/trg_top/$(f)) \
+	  -o $(TOP_RESULTS)/5_1_grt.odb -- bash flow/trg_top/route_hold.sh $(TOP_STEPS)
+	$(TOP_STAGE) top-route -a top-route-hold -i flow/trg_top/route_snapshots.tcl -o $(TOP_RESULTS)/5_2_route_pre_eco.odb -- \
+	  bash -c '$(TOP_FLOW) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb'
+	$(MAKE) top-eco
+	$(TOP_STAGE) top-finish -a top-eco $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
+	  -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -- bash flow/trg_top/finish.sh $(TOP_STEPS)
 
-# Hold repair of the top after its tree: the core clock's paths with both corners loaded, so that
-# setup at SS is kept, then the rest with the fast corner alone; each rewrites 4_cts.odb
-top-hold:
-	rm -f $(TOP_RESULTS)/4_2_hold_fast.done
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_core.tcl RUN_LOG_NAME_STEM=4_2_hold_core
-	grep -q '^hold_core: after repair' $(TOP_LOGS)/4_2_hold_core.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=BC
-	grep -q '^hold_fast: after repair' $(TOP_LOGS)/4_2_hold_fast.log
-	touch $(TOP_RESULTS)/4_2_hold_fast.done
-
-# Taps, gate feeds and hold of the top on its global route: the taps and gate feeds balanced
-# on the routed clock wires (5_1_retap.odb), then hold in four sessions of hold_route.tcl (both
-# corners, SS alone, FF alone, shift mode; the last writes 5_1_hold_route.odb), which becomes
-# the router's 5_1_grt.odb with its date.
-# The global route's own database is kept as 5_1_grt_global.odb, where the balance starts; it is
-# taken again whenever 5_1_grt.odb is newer than the last 5_1_hold_route.odb.
-top-route-hold:
-	if ! test -f $(TOP_RESULTS)/5_1_grt_global.odb || ! test -f $(TOP_RESULTS)/5_1_hold_route.odb || \
-	  test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_hold_route.odb; then \
-	  cp -p $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb; fi
-	rm -f $(TOP_RESULTS)/5_1_hold_route.done
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/retap_route.tcl RUN_LOG_NAME_STEM=5_1_retap_route
-	grep -q '^retap_route: final mean' $(TOP_LOGS)/5_1_retap_route.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_core HOLD_ROUTE_STEP=core
-	grep -q '^hold_route core: after repair' $(TOP_LOGS)/5_1_hold_route_core.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_slow HOLD_ROUTE_STEP=slow CORNERS=WC
-	grep -q '^hold_route slow: after repair' $(TOP_LOGS)/5_1_hold_route_slow.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_fast HOLD_ROUTE_STEP=fast CORNERS=BC
-	grep -q '^hold_route fast: after repair' $(TOP_LOGS)/5_1_hold_route_fast.log
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route_shift HOLD_ROUTE_STEP=shift \
-	  SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc
-	grep -q '^hold_route shift: after repair' $(TOP_LOGS)/5_1_hold_route_shift.log
-	cp -p $(TOP_RESULTS)/5_1_hold_route.odb $(TOP_RESULTS)/5_1_grt.odb
-	touch $(TOP_RESULTS)/5_1_hold_route.done
-
-# ECO of the top on its routed database: extraction, then repair in func and in shift, each in a
-# session of its own (flow/trg_top/eco.tcl), then the router on the changed nets, which writes
-# 5_2_route.odb. The router's own database is kept as 5_2_route_pre_eco.odb, where the ECO starts;
-# it is taken again whenever 5_2_route.odb is newer than the last ECO.
+# ECO of the top on its routed database (5_2_route_pre_eco.odb): extraction, repair in func and in
+# shift, each in a session of its own (flow/trg_top/eco.tcl), then the router on the changed nets,
+# which writes 5_2_route.odb
 top-eco:
-	if ! test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || ! test -f $(TOP_RESULTS)/5_2_eco.done || \
-	  test $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_eco.done; then \
-	  cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; fi
-	rm -f $(TOP_RESULTS)/5_2_eco.done
-	for step in extract func shift route; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step ECO_STEP=$$step \
-	    SHIFT_SDC=$(CURDIR)/flow/trg_top/shift.sdc || \
-	  if test $$step = route && grep -q '^eco route: stopped at .* pins without access' $(TOP_LOGS)/5_2_eco_route.log; then \
-	    cp $(TOP_LOGS)/5_2_eco_route.log $(TOP_LOGS)/5_2_eco_route_try1.log; \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_route ECO_STEP=route || exit 1; \
-	  else exit 1; fi; \
-	  grep -q "^eco $$step: done" $(TOP_LOGS)/5_2_eco_$$step.log || exit 1; \
-	done
-	touch $(TOP_RESULTS)/5_2_eco.done
+	$(TOP_STAGE) top-eco -a top-route $(foreach f,eco.mk eco.sh eco.tcl shift.sdc,-i flow/trg_top/$(f)) \
+	  -o $(TOP_RESULTS)/5_2_route.odb -- bash flow/trg_top/eco.sh $(TOP_STEPS)
 
 # Detailed routing of the top from the router's last snapshot, for a route cut short, then the
 # ECO and the flow's fill, final report and GDS
 top-route-resume:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 	grep -q '^route_resume: from ' $(TOP_LOGS)/5_2_route_resume.log
-	$(MAKE) top-eco
-	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	bash flow/trg_top/eco.sh $(TOP_STEPS)
+	bash flow/trg_top/finish.sh $(TOP_STEPS)
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \
@@ -219,13 +207,13 @@ LANE_PLACED_ODB ?= $(LANE_RESULTS)/3_place.odb
 LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
 TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
 final-check:
-	status=0; \
+	status=0; export DONT_USE_CELLS=$(DONT_USE); \
 	CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$(LANE_PLACED_ODB) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	  openroad -no_splash -threads $(JOBS) -exit flow/common/check_floorplan.tcl || status=1; \
 	CHECK_TARGETS=flow/trg_lane/targets.tcl CHECK_ODB=$(LANE_FINAL_ODB) CHECK_STAGE=final FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	  openroad -no_splash -threads $(JOBS) -exit flow/common/check_floorplan.tcl || status=1; \
 	CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_ODB=$(TOP_FINAL_ODB) CHECK_STAGE=final FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_splash -threads 2 -exit flow/common/check_floorplan.tcl || status=1; \
+	  openroad -no_splash -threads $(JOBS) -exit flow/common/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # Withdrawn macro in every netlist, view and layout of both levels
@@ -253,8 +241,9 @@ port-arrival:
 	$(FLAT_RUN) FLAT_REPORTS=$(BUILD)/port_arrival tclsh scripts/port_arrival.tcl
 
 # Both levels from a clean checkout to GDS, the sign-off command and the own checks (outside CI)
+SIGNOFF_JOBS ?= 8
 signoff:
-	JOBS=$(JOBS) bash scripts/signoff.sh
+	JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
 
 ci:
 	bash scripts/ci.sh

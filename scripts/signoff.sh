@@ -2,9 +2,11 @@
 # Sign-off of both levels from a clean checkout
 set -uo pipefail
 
+# One thread count for every stage, since runs repeat exactly only at a fixed count
 jobs=${JOBS:-8}
 mkdir -p build/signoff_steps
 results=build/signoff_steps/results.txt
+echo "threads $jobs, commit $(git rev-parse --short HEAD), started $(date -u +%FT%TZ)" | tee -a build/signoff_steps/runs.txt
 : >"$results"
 
 # Run one named step, log it, and record its outcome
@@ -13,34 +15,61 @@ step() {
   shift
   local log=build/signoff_steps/$name.log
   local start=$SECONDS
-  echo "=== $name: started: $*"
+  echo "=== $name: started $(date -u +%TZ): $*"
   if "$@" >"$log" 2>&1; then
     echo "$name passed $((SECONDS - start))" >>"$results"
     echo "=== $name: passed in $((SECONDS - start)) s"
-  else
-    echo "$name FAILED $((SECONDS - start))" >>"$results"
-    echo "=== $name: FAILED in $((SECONDS - start)) s; last lines of $log:"
-    tail -25 "$log"
+    grep -h '^stage .*: \(finished\|inputs unchanged\)' "$log" || true
+    return 0
   fi
-  grep -h '^SIGNOFF ' "$log" || true
+  echo "$name FAILED $((SECONDS - start))" >>"$results"
+  echo "=== $name: FAILED in $((SECONDS - start)) s; last lines of $log:"
+  tail -25 "$log"
+  return 1
+}
+
+# Check the verdict that a sign-off run left, skipped or not
+verdict() {
+  local level=$1
+  local report=build/signoff/$level/report.json
+  local line
+  line=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$report" 2>/dev/null || echo "no report")
+  echo "=== $level: $line"
+  if [[ $line == *PASS* ]]; then
+    echo "verdict-$level passed 0" >>"$results"
+  else
+    echo "verdict-$level FAILED 0" >>"$results"
+  fi
+}
+
+# Sign-off run of one level, by content like the flow's stages
+SIGNOFF_INPUTS=(-i designs -i rtl -i tb -i tests -i model -i flow/trg_lane -i flow/common -i signoff/trg_lane.toml -i signoff/trg_lane.limits.toml)
+signoff_lane() {
+  scripts/stage.sh build/trg_lane/stamps signoff-lane -a lane-finish "${SIGNOFF_INPUTS[@]}" \
+    -o build/signoff/trg_lane/report.json -- signoff run signoff/trg_lane.toml -j "$jobs" --record
+}
+signoff_top() {
+  scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish "${SIGNOFF_INPUTS[@]}" \
+    -i flow/trg_top -i signoff/trg_top.toml -i signoff/trg_top.limits.toml -i build/trg_lane/stamps/signoff-lane.sha256 \
+    -o build/signoff/trg_top/report.json -- signoff run signoff/trg_top.toml -j "$jobs" --record
 }
 
 # Build both levels to GDS, the lane first, since the top takes its views and layout
-step lane-final make lane-final JOBS=$jobs
-step lane-views make lane-views JOBS=$jobs
-step top-final make top-final JOBS=$jobs
-
-# The sign-off command at each level, the lane first
-step signoff-lane signoff run signoff/trg_lane.toml -j $jobs
-step signoff-top signoff run signoff/trg_top.toml -j $jobs
+step lane-final make lane-final JOBS="$jobs" || exit 1
+step lane-views make lane-views JOBS="$jobs" || exit 1
+step signoff-lane signoff_lane
+verdict trg_lane
+step top-final make top-final JOBS="$jobs" || exit 1
+step signoff-top signoff_top
+verdict trg_top
 
 # The project's own checks
-step final-check make final-check
+step final-check make final-check JOBS="$jobs"
 step withdrawn-check make withdrawn-check
-step scan-shift make scan-shift JOBS=$jobs
+step scan-shift make scan-shift JOBS="$jobs"
 step xcheck make xcheck
-step flat-timing make flat-timing
-step port-arrival make port-arrival
+step flat-timing make flat-timing FLAT_THREADS="$jobs"
+step port-arrival make port-arrival FLAT_THREADS="$jobs"
 
 passed=$(grep -c ' passed ' "$results")
 failed=$(grep -c ' FAILED ' "$results")

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at RTL freeze: 79.92 by 159.84 um, the 1:2 partition at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12775

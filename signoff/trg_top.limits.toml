@@ -78,3 +78,10 @@ min = 1.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: eight 79.92 by 159.84 um partitions in one row on the 0.576 um track
+# grid with channels of 11.664 um (the widest step under 12 um), feed rows, the 50 um band of
+# the top's own logic and margins, 724.464 by 214.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 155320

@@ -198,6 +198,31 @@ set slvt_pct [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 0.0}]
 report "SLVT cells (%)" [format "%.1f of %d" $slvt_pct $cells] "at most $targets(slvt_max_pct)" \
   [expr {$cells > 0 && $slvt_pct <= $targets(slvt_max_pct)}]
 
+# Count cells that the flow's dont_use list bars
+# Fill and decap cells are left out, and the clock-gate wrapper instantiates its ICG by name,
+# which the list bars only from mapping.
+if {![info exists ::env(DONT_USE_CELLS)] || [string trim $::env(DONT_USE_CELLS)] eq ""} {
+  report "barred cells" "no dont_use list" "DONT_USE_CELLS set" 0
+} else {
+  set barred {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master getType] eq "CORE_SPACER" || $master_name in $targets(barred_exceptions)} continue
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $master_name]} {
+        dict incr barred $master_name
+        break
+      }
+    }
+  }
+  set barred_count [tcl::mathop::+ 0 {*}[dict values $barred]]
+  report "barred cells" $barred_count 0 [expr {$barred_count == 0}]
+  dict for {master_name count} $barred {
+    puts "      $count $master_name"
+  }
+}
+
 # Macro orientation and flush placement
 dict for {master_name rule} $targets(macros) {
   set placed {}

@@ -30,6 +30,9 @@ set targets(first_stage_pattern) {*meta_rst_n*}
 # Vt mix of the standard cells
 set targets(slvt_max_pct) 25.0
 
+# Barred masters that the RTL instantiates by name (the clock-gate wrapper's ICG)
+set targets(barred_exceptions) {ICGx2_ASAP7_75t_L}
+
 # Flow settings and locked limits that the layout is held to
 set targets(config) flow/trg_lane/config.mk
 set targets(limits) signoff/trg_lane.limits.toml

@@ -8,6 +8,9 @@
 #            levels to the top's mean, the top's port registers past the port skew limit, then
 #            slew, setup and hold repair (5_2_eco_func.odb)
 #   shift    both corners, shift constraints with scan_en left free, hold repair (5_2_eco_shift.odb)
+#   slow     SS alone, functional constraints with the AXI clock's paths timed, setup and hold repair
+#            (5_2_eco_slow.odb)
+#   fast     FF alone, the same, hold repair (5_2_eco_fast.odb)
 #   route    the detailed router on the nets whose pins changed, then 5_2_route.odb
 #
 # Why the extraction has a session of its own: extract_parasitics rewrites the session's wires in
@@ -21,6 +24,12 @@
 # that are no longer its own. Cells that were there before stay LOCKED while the new and resized
 # ones are legalised, so that no other net moves.
 #
+# Why the AXI clock's paths get sessions of one corner: in a session that loads both corners, the
+# generated AXI clock takes the slow corner's latency at FF too, and the flow's final report of
+# one such session read hold -264.9 ps at FF that sign-off, one corner at a time, does not see. The
+# two-corner func step therefore leaves the AXI clock's paths out, and the slow and fast steps time
+# them after the func step's clock changes (Vt swaps on taps and leaf drivers, moved clock pins).
+#
 # Why shift mode leaves scan_en free: with scan_en held at 1, OpenSTA passes no clock edge
 # through the AXI clock gate (its SE pin held at 1), so the AXI slave's registers are untimed in
 # the flow's shift analysis while sign-off times them. Sign-off of top-final-20 read hold -85.9 ps
@@ -30,7 +39,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-set inputs {extract 5_2_route_pre_eco.odb func 5_2_route_pre_eco.odb shift 5_2_eco_func.odb route 5_2_eco_shift.odb}
+set inputs {extract 5_2_route_pre_eco.odb func 5_2_route_pre_eco.odb shift 5_2_eco_func.odb slow 5_2_eco_shift.odb
+  fast 5_2_eco_slow.odb route 5_2_eco_fast.odb}
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
 if {$step eq "shift"} {
@@ -56,14 +66,14 @@ if {$step eq "route"} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
   # The router can stop with DRT-1231 at a pin without an access point, on a net that the ECO did
   # not touch, beside a new cell (top-final-20's database: u_axi_slave.request_wdata[13] SI, in
-  # the third iteration). The pin goes into 5_2_eco_route_pins.txt and the step stops; the make
-  # target runs it once more, and a run of this step on the same database takes the wires of
-  # those pins' nets out before it routes. A second detailed_route in the same session after
+  # the third iteration). The pin goes into 5_2_eco_route_pins.txt and the step stops; eco.sh,
+  # which clears that file when the stage starts, runs it once more, and that run takes the wires
+  # of those pins' nets out before it routes. A second detailed_route in the same session after
   # DRT-1231 is not used: in top-final-25 it met 1,995 violations in its first iteration where
   # the first try had met 1,395, and it stopped at 599 after all 65 iterations, on M1 and M2
   # spacing between gated clock nets and the rails.
   set pins_file $::env(RESULTS_DIR)/5_2_eco_route_pins.txt
-  if {[file exists $pins_file] && [file mtime $pins_file] >= [file mtime $::env(RESULTS_DIR)/5_2_eco_shift.odb]} {
+  if {[file exists $pins_file]} {
     set channel [open $pins_file]
     set known [lsort -unique [split [string trim [read $channel]] "\n"]]
     close $channel
@@ -115,6 +125,19 @@ if {$step eq "route"} {
   if {![design_is_routed]} {
     error "eco route: the design has unrouted nets"
   }
+
+  # Stop on any violation that the router left, since fill and GDS would run on it
+  set drc_file $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
+  if {![file exists $drc_file]} {
+    error "eco route: no router report $drc_file"
+  }
+  set channel [open $drc_file]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "eco route: $violations router violations left"
+  if {$violations > 0} {
+    error "eco route: $violations router violations left (see $drc_file)"
+  }
   report_design_area
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   puts "eco route: done"
@@ -132,8 +155,9 @@ if {$step eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 } else {
   read_sdc $::env(TIMING_SDC)
-  # A generated clock's latency mixes the corners in a session that loads both (see hold_route.tcl):
-  # the AXI clock's paths, which sign-off of top-final-20 passed in func, are left alone here.
+}
+# The AXI clock's paths wait for the sessions of one corner
+if {$step eq "func"} {
   set_false_path -from [get_clocks axi_clk]
   set_false_path -to [get_clocks axi_clk]
 }
@@ -178,6 +202,24 @@ foreach net [$block getNets] {
 }
 
 report_step "before repair"
+
+# Leave the core clock's register-to-register hold to the two-corner func step, as hold_route.tcl
+# does, so that hold buffers seen at one corner cannot cost setup at the other. The AXI slave's
+# registers are reached by core_clk through the divider's gate too, so they stay in.
+if {$step in {slow fast}} {
+  set axi_registers {}
+  foreach register [all_registers -clock axi_clk] {
+    dict set axi_registers [get_full_name $register] 1
+  }
+  set core_registers {}
+  foreach register [all_registers -clock core_clk] {
+    if {![dict exists $axi_registers [get_full_name $register]]} {
+      lappend core_registers $register
+    }
+  }
+  puts "eco $step: [llength $core_registers] core registers without hold among themselves, [dict size $axi_registers] AXI registers kept"
+  set_false_path -hold -from $core_registers -to $core_registers
+}
 # The incremental global route watches every change from here on, and routes again each net that
 # a change touches; in func the Vt swaps come first, so that their nets keep wires and parasitics
 if {$step ne "func"} {
@@ -566,6 +608,9 @@ if {$step eq "func"} {
   }
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {$step eq "slow"} {
   repair_timing -setup -setup_margin 0 -verbose
 }
 # Hold into the top's registers from the partitions' outputs reads worse in flat timing than here

@@ -30,9 +30,17 @@ if {$step eq "shift"} {
 }
 # Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Repair with the flow's cells only, since a session of its own does not set the dont_use list
+# (top-final-20 carried 3,820 HB4xp67, which the platform's *xp* pattern bars)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# Leave scan_en free in shift: with it held at 1 the ICGs pass no clock edge in OpenSTA, and every
+# clock-gated register would be left untimed here while sign-off times them
+if {$step eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 if {$step eq "core"} {
   set_false_path -from [get_clocks axi_clk]
