@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views lane-views-write top-synth top-place top-final top-eco top-route-resume top-early lane-image \
+	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image \
 	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -61,7 +61,8 @@ lane-floorplan: lane-synth
 	  -o $(LANE_RESULTS)/2_floorplan.odb -- $(LANE_FLOW) do-floorplan
 
 lane-gp: lane-floorplan
-	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(LANE_STAGE) lane-gp -a lane-floorplan -i flow/common/scan_stitch.tcl \
+	  -o $(LANE_RESULTS)/3_3_place_gp.odb -- $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-floorplan
 	$(LANE_STAGE) lane-place -a lane-floorplan -i flow/common/scan_stitch.tcl \
@@ -94,7 +95,7 @@ lane-early:
 # The hand-off set also takes the stage's netlist, SDC, SPEF and GDS where the stage has them.
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(BUILD)/trg_lane/views
-LANE_VIEW_AFTER = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-finish,lane-place)
+LANE_VIEW_AFTER = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-finish,$(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-gp))
 lane-views:
 	$(LANE_STAGE) lane-views-$(LANE_VIEW_STAGE) -a $(LANE_VIEW_AFTER) -i flow/trg_lane/views.sdc -i Makefile \
 	  $(foreach f,lef _slow.lib _fast.lib _typical.lib,-o $(LANE_VIEWS)/trg_lane$(if $(filter lef,$(f)),.lef,$(f))) -- \
@@ -117,10 +118,11 @@ lane-views-write:
 	for corner in slow fast typical; do \
 	  grep -q "^library (trg_lane_$$corner)" $(LANE_VIEWS)/trg_lane_$$corner.lib || exit 1; \
 	done
-	for kind in v sdc spef gds; do \
+	for kind in v def spef gds; do \
 	  rm -f $(LANE_VIEWS)/trg_lane.$$kind; \
 	  if test -f $(LANE_RESULTS)/$(LANE_VIEW_STAGE).$$kind; then cp $(LANE_RESULTS)/$(LANE_VIEW_STAGE).$$kind $(LANE_VIEWS)/trg_lane.$$kind; fi; \
 	done
+	for mode in func shift; do cp flow/trg_lane/$$mode.sdc $(LANE_VIEWS)/trg_lane_$$mode.sdc; done
 
 # Top through placement, with the eight lanes from their abstract
 # (TOP_WORK names another build folder for a second run beside the first)
@@ -182,6 +184,33 @@ top-route-resume:
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
 	bash flow/trg_top/eco.sh $(TOP_STEPS)
 	bash flow/trg_top/finish.sh $(TOP_STEPS)
+
+# Hand-off views of the top, as for the lane: LEF, one Liberty view per corner in a session of its
+# own from a clock-only SDC, then the final netlist, DEF, SPEF, GDS and the SDC of each mode.
+# The kit's extraction rules hold one corner, so one SPEF serves every corner.
+TOP_VIEWS := $(TOP_WORK)/views
+top-views:
+	$(TOP_STAGE) top-views -a top-finish -i flow/trg_top/views.sdc -i Makefile \
+	  $(foreach f,.lef _slow.lib _fast.lib _typical.lib,-o $(TOP_VIEWS)/trg_top$(f)) -- $(MAKE) top-views-write JOBS=$(JOBS)
+
+top-views-write:
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_9_views.odb
+	cp flow/trg_top/views.sdc $(TOP_RESULTS)/6_9_views.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_9_views.spef
+	for corner in WC BC TC; do \
+	  $(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+	    TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/trg_lane_typical.lib' || exit 1; \
+	done
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/trg_top.lef $(TOP_VIEWS)/trg_top.lef
+	sed 's/^library *( *trg_top *)/library (trg_top_slow)/' $(TOP_RESULTS)/trg_top_WC.lib > $(TOP_VIEWS)/trg_top_slow.lib
+	sed 's/^library *( *trg_top *)/library (trg_top_fast)/' $(TOP_RESULTS)/trg_top_BC.lib > $(TOP_VIEWS)/trg_top_fast.lib
+	sed 's/^library *( *trg_top *)/library (trg_top_typical)/' $(TOP_RESULTS)/trg_top_TC.lib > $(TOP_VIEWS)/trg_top_typical.lib
+	for corner in slow fast typical; do \
+	  grep -q "^library (trg_top_$$corner)" $(TOP_VIEWS)/trg_top_$$corner.lib || exit 1; \
+	done
+	for kind in v def spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_VIEWS)/trg_top.$$kind; done
+	for mode in func shift; do cp flow/trg_top/$$mode.sdc $(TOP_VIEWS)/trg_top_$$mode.sdc; done
 
 top-early:
 	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \

@@ -27,16 +27,16 @@ step() {
 function_steps() {
   step model-self-test python3 -m unittest discover -s model
   step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
-  step lane-function signoff run signoff/trg_lane.toml --only lock,design,bench
-  step top-function signoff run signoff/trg_top.toml --only lock,design,bench,mutants,coverage
+  step lane-function signoff run signoff/trg_lane.toml --only lock,design,bench -j 2
+  step top-function signoff run signoff/trg_top.toml --only lock,design,bench,mutants,coverage -j 6
 }
 
-# Flow: the lane through placement with its checks, then the top's netlist
+# Flow: the lane through global placement with its checks, then the top's netlist
 flow_steps() {
-  step lane-place make lane-place JOBS=8
+  step lane-gp make lane-gp JOBS=8
   step lane-check make lane-check
   step lane-early make lane-early
-  step lane-views make lane-views LANE_VIEW_STAGE=3_place JOBS=8
+  step lane-views make lane-views LANE_VIEW_STAGE=3_3_place_gp JOBS=8
   step top-synth make top-synth JOBS=4
   step top-early make top-early
 }

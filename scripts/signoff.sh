@@ -43,14 +43,15 @@ verdict() {
 }
 
 # Sign-off run of one level, by content like the flow's stages
-SIGNOFF_INPUTS=(-i designs -i rtl -i tb -i tests -i model -i flow/trg_lane -i flow/common -i signoff/trg_lane.toml -i signoff/trg_lane.limits.toml)
+SIGNOFF_INPUTS=(-i designs -i rtl -i tb -i tests -i flow/trg_lane/func.sdc -i flow/trg_lane/shift.sdc -i signoff/trg_lane.toml
+  -i signoff/trg_lane.limits.toml)
 signoff_lane() {
   scripts/stage.sh build/trg_lane/stamps signoff-lane -a lane-finish "${SIGNOFF_INPUTS[@]}" \
     -o build/signoff/trg_lane/report.json -- signoff run signoff/trg_lane.toml -j "$jobs" --record
 }
 signoff_top() {
   scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish "${SIGNOFF_INPUTS[@]}" \
-    -i flow/trg_top -i signoff/trg_top.toml -i signoff/trg_top.limits.toml -i build/trg_lane/stamps/signoff-lane.sha256 \
+    -i flow/trg_top/func.sdc -i flow/trg_top/shift.sdc -i signoff/trg_top.toml -i signoff/trg_top.limits.toml -i build/trg_lane/stamps/signoff-lane.sha256 \
     -o build/signoff/trg_top/report.json -- signoff run signoff/trg_top.toml -j "$jobs" --record
 }
 
@@ -60,6 +61,7 @@ step lane-views make lane-views JOBS="$jobs" || exit 1
 step signoff-lane signoff_lane
 verdict trg_lane
 step top-final make top-final JOBS="$jobs" || exit 1
+step top-views make top-views JOBS="$jobs" || exit 1
 step signoff-top signoff_top
 verdict trg_top
 
