@@ -161,7 +161,7 @@ top-final: top-place
 	  -o $(TOP_RESULTS)/4_cts.odb -- bash flow/trg_top/hold.sh $(TOP_STEPS)
 	$(TOP_STAGE) top-grt -a top-hold -o $(TOP_RESULTS)/5_1_grt_global.odb -- \
 	  bash -c '$(TOP_FLOW) do-5_1_grt && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb'
-	$(TOP_STAGE) top-route-hold -a top-grt $(foreach f,route_hold.sh retap_route.tcl hold_route.tcl shift.sdc,-i flow/trg_top/$(f)) \
+	$(TOP_STAGE) top-route-hold -a top-grt $(foreach f,route_hold.sh retap_route.tcl clock_rc.tcl hold_route.tcl shift.sdc,-i flow/trg_top/$(f)) \
 	  -o $(TOP_RESULTS)/5_1_grt.odb -- bash flow/trg_top/route_hold.sh $(TOP_STEPS)
 	$(TOP_STAGE) top-route -a top-route-hold -i flow/trg_top/route_snapshots.tcl -o $(TOP_RESULTS)/5_2_route_pre_eco.odb -- \
 	  bash -c '$(TOP_FLOW) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb'

@@ -64,14 +64,100 @@ if {$step eq "route"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-  # The router can stop with DRT-1231 at a pin without an access point, on a net that the ECO did
-  # not touch, beside a new cell (top-final-20's database: u_axi_slave.request_wdata[13] SI, in
-  # the third iteration). The pin goes into 5_2_eco_route_pins.txt and the step stops; eco.sh,
-  # which clears that file when the stage starts, runs it once more, and that run takes the wires
-  # of those pins' nets out before it routes. A second detailed_route in the same session after
-  # DRT-1231 is not used: in top-final-25 it met 1,995 violations in its first iteration where
-  # the first try had met 1,395, and it stopped at 599 after all 65 iterations, on M1 and M2
-  # spacing between gated clock nets and the rails.
+
+  # Take out the wires of nets that end on a gcell line inside one of their own cell pins. The
+  # router cuts wires at its workers' edges, and a later worker whose edge lies on that line takes
+  # the pin in through the cut end while every access point of the pin lies outside it, which
+  # stops the router with DRT-1231. The ECO's router starts its iterations afresh over wires that
+  # an earlier run cut this way (top-final-25: the SI pin of u_axi_slave.request_wdata[13] with
+  # its access at x = 336.213 um and its wire cut at the gcell line x = 336.300 um, where the
+  # third iteration's workers begin). On that database this takes out the wires of 28 nets.
+  proc pin_boxes {iterm layer} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set origin [$inst getBBox]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL" || [$shape getTechLayer] ne $layer} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if {[$inst getOrient] in {MX R180}} {
+          lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+        }
+        if {[$inst getOrient] in {MY R180}} {
+          lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+        }
+        lappend boxes [list [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+          [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]]
+      }
+    }
+    return $boxes
+  }
+  proc cut_on_pin {net lines_x lines_y} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isCore]} {
+        lappend cells $iterm
+      }
+    }
+    if {$cells eq ""} {
+      return 0
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer NULL
+    set found 0
+    while {!$found && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} continue
+        foreach iterm $cells {
+          foreach box [pin_boxes $iterm $layer] {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+              set found 1
+            }
+          }
+        }
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $found
+  }
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  set lines_y {}
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set cut 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[cut_on_pin $net $lines_x $lines_y]} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut
+    }
+  }
+  puts "eco route: wires of $cut nets taken out that were cut on a gcell line inside one of their pins"
+
+  # Should the router still stop with DRT-1231 at a pin without an access point, the pin goes into
+  # 5_2_eco_route_pins.txt and the step stops. eco.sh, which clears that file when the stage
+  # starts, runs it once more, and that run takes the wires of those pins' nets out before it
+  # routes. A second detailed_route in the same session after DRT-1231 is not used: in
+  # top-final-25 it met 1,995 violations in its first iteration where the first try had met 1,395,
+  # and it stopped at 599 after all 65 iterations, on M1 and M2 spacing between gated clock nets
+  # and the rails.
   set pins_file $::env(RESULTS_DIR)/5_2_eco_route_pins.txt
   if {[file exists $pins_file]} {
     set channel [open $pins_file]

@@ -27,6 +27,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Legalise with the flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which a session of its own does not keep
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Read the clock wires with layer RC fitted to extraction: with the platform's figures the global
+# route put the top's registers 25.5 ps later at SS than extraction did (run clock-rc-1)
+source $::env(TOP_FLOW_DIR)/clock_rc.tcl
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
