@@ -92,6 +92,11 @@ proc flat_liberty_files {corner} {
   return $files
 }
 
+# Constraints of the top in one mode
+proc flat_sdc_file {mode} {
+  return [flat_setting FLAT_[string toupper $mode]_SDC flow/trg_top/$mode.sdc]
+}
+
 proc flat_in_session {} {
   return [info exists ::env(FLAT_CORNER)]
 }
@@ -161,8 +166,9 @@ proc flat_run_sessions {script modes corners} {
     puts "FAIL: development run on estimated parasitics, not a sign-off result ($failed of [llength $results] sessions failed their checks)"
     exit 1
   }
-  if {$failed} {
-    puts "FAIL: $failed of [llength $results] sessions failed"
+  set checks [llength $::flat_failures]
+  if {$failed || $checks} {
+    puts "FAIL: $failed of [llength $results] sessions failed, and $checks checks before them"
     exit 1
   }
   puts "PASS: [llength $results] sessions"
@@ -177,7 +183,7 @@ proc flat_load_design {} {
   if {$corner ni {slow fast}} {
     flat_abort "FLAT_CORNER must be slow or fast, not $corner"
   }
-  set sdc_file flow/trg_top/$mode.sdc
+  set sdc_file [flat_sdc_file $mode]
   puts "Session: mode $mode, corner $corner, parasitics $::parasitics"
   if {$::parasitics ne "extracted"} {
     puts "DEVELOPMENT RUN: parasitics are estimated from placement. This is not a sign-off result."

@@ -43,7 +43,7 @@ verdict() {
 }
 
 # Sign-off run of one level, by content like the flow's stages
-SIGNOFF_INPUTS=(-i designs -i rtl -i tb -i tests -i flow/trg_lane/func.sdc -i flow/trg_lane/shift.sdc -i signoff/trg_lane.toml
+SIGNOFF_INPUTS=(-i designs -i rtl -i tb $(printf -- "-i %s " tests/cases/*.hex) -i flow/trg_lane/func.sdc -i flow/trg_lane/shift.sdc -i signoff/trg_lane.toml
   -i signoff/trg_lane.limits.toml)
 signoff_lane() {
   scripts/stage.sh build/trg_lane/stamps signoff-lane -a lane-finish "${SIGNOFF_INPUTS[@]}" \

@@ -7,9 +7,10 @@
 # routing acts on setup only (see hold_fast.tcl). The make target runs this
 # four times on the global route, each step on the one before:
 #   core   both corners, the AXI clock's paths left out, so that setup at SS is kept
-#   slow   SS alone, the AXI clock's paths and the ports
-#   fast   FF alone, the same
+#   fast   FF alone, the AXI clock's paths and the ports
 #   shift  both corners, scan shift constraints
+#   slow   SS alone, the AXI clock's paths and the ports, then setup
+# The slow step comes last, so that setup at SS is repaired after every hold buffer is in.
 # A generated clock's latency mixes the corners in a session that loads both,
 # so the AXI clock's paths are repaired one corner at a time. Before the slow
 # and shift steps were added, sign-off of top-final-15 found hold misses of
@@ -18,8 +19,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(HOLD_ROUTE_STEP)
-set inputs {core 5_1_retap.odb slow 5_1_hold_core.odb fast 5_1_hold_slow.odb shift 5_1_hold_fast.odb}
-set outputs {core 5_1_hold_core.odb slow 5_1_hold_slow.odb fast 5_1_hold_fast.odb shift 5_1_hold_route.odb}
+set inputs {core 5_1_retap.odb fast 5_1_hold_core.odb shift 5_1_hold_fast.odb slow 5_1_hold_shift.odb}
+set outputs {core 5_1_hold_core.odb fast 5_1_hold_fast.odb shift 5_1_hold_shift.odb slow 5_1_hold_route.odb}
 if {$step eq "shift"} {
   set sdc_file $::env(SHIFT_SDC)
   file copy -force $sdc_file $::env(RESULTS_DIR)/5_1_shift.sdc
@@ -92,6 +93,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# Repair setup again on the new routes, where the hold buffers' legalisation and routing moved it:
+# in the scratch run top-s1 the core step's hold repair left setup at SS at +0.12 ps and the
+# incremental route then read -11.33 ps on the cross-lane compare
+if {$step in {core slow}} {
+  estimate_parasitics -global_routing
+  puts "hold_route $step: setup after the incremental route"
+  report_worst_slack -max
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -verbose
+  # and hold once more, which the setup repair moves (top-s1's slow step: +5.51 ps before, -11.77 after)
+  repair_timing -hold -hold_margin $::env(HOLD_ROUTE_MARGIN) -setup_margin 0 -verbose
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+}
 
 estimate_parasitics -global_routing
 puts "hold_route $step: after repair"

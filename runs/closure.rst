@@ -1,0 +1,222 @@
+Closure fixes
+=============
+
+These records cover the faults that ``top-final-25`` passed by a
+workaround or left unseen, each fixed in the committed flow ahead of the
+clean ``make signoff`` run. Figures read at placement or on the global route
+come from scratch builds on the placement that ``top-final-18`` and the
+current flow both give (the tree step's report before repair is the same in
+both: hold -55.95 ps, TNS -13,089.85 ps).
+
+Barred cells
+------------
+
+The top's own repair sessions after the tree and on the global route
+(``hold_core.tcl``, ``hold_fast.tcl``, ``hold_route.tcl``) and the retap
+step loaded the design without the flow's dont_use list, so their hold
+repair used HB4xp67, which the platform's ``*xp*`` pattern bars. Each of
+them now sets ``DONT_USE_CELLS`` like the flow's own steps. ``make
+final-check`` counts the cells of each final database whose master matches
+the list, leaving out fill and decap cells and the clock-gate wrapper's
+ICGx2, which the RTL instantiates by name. On ``top-final-25`` it fails::
+
+    FAIL  barred cells                                 3820                   target 0
+          3820 HB4xp67_ASAP7_75t_R
+
+and passes on ``lane-final-6`` (0). On the global route of the scratch
+build ``top-s1`` (commit 96dc0af, four threads), hold repair takes BUFx2
+instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - ``top-final-20``
+     - ``top-s1``
+   * - Barred cells
+     - 3,820 HB4xp67
+     - 0
+   * - Cells named hold*
+     - 3,771 (HB4xp67)
+     - 5,803 (BUFx2)
+   * - Instances
+     - 42,748
+     - 44,780
+   * - Global route overflow
+     - 0
+     - 0
+   * - Tree step's hold repair, after (both corners)
+     - 58 buffers, +8.69 ps
+     - 457 buffers, -19.88 ps (RSZ-0064)
+   * - Hold at FF alone after the tree, after
+     - 156 buffers, +10.00 ps
+     - 408 buffers, +10.00 ps
+
+A delay cell of the HB family covers about four BUFx2, so the first hold
+step stops 19.88 ps short with setup at -1.08 ps, and the FF step and the
+steps on the global route finish the work.
+
+Shift mode left untimed
+-----------------------
+
+An ASAP7 ICG whose SE is held at 1 passes no clock edge in OpenSTA. Both
+levels' shift SDCs hold ``scan_en`` at 1, so the project's own shift
+sessions left every clock-gated register untimed, and sign-off, which times
+them, found hold misses in shift after the flow had passed them. The shift
+step on the global route (``hold_route.tcl``) now leaves ``scan_en`` free
+after reading the SDC, as the ECO's shift step already did. The functional
+captures are then timed against the shift clock too, which adds only hold
+checks. On the global route, before the step's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift step on the global route
+     - ``top-final-20`` (``scan_en`` held)
+     - ``top-s1`` (``scan_en`` free)
+   * - Hold before repair
+     - -0.20 ps
+     - -103.64 ps, TNS -4,639.24 ps
+   * - Hold buffers
+     - 1
+     - 293
+   * - Hold after repair
+     - +5.29 ps
+     - +5.04 ps
+
+Restart by content
+------------------
+
+The Makefile guarded its long stages by file dates (``-nt``), and the
+checkout is laid anew in every session, so a resumed run redid or skipped
+stages by accident. Every stage now runs through ``scripts/stage.sh``,
+which hashes the stage's command line (with the checkout's own path as
+``.``), the content of each input file, and the stamps of the stages before
+it, and skips the stage while all of them and its outputs are unchanged.
+The flow's own steps are called through their ``do-`` targets, which
+compare no dates. Sign-off runs are stages of the same kind. The clean run
+shows it: started at commit 96dc0af, stopped in the lane's detailed route,
+and started again at 9c16532 (which changed the Makefile and the sign-off
+script but no input of the lane's stages)::
+
+    stage lane-synth: inputs unchanged since it finished, skipped
+    ...
+    stage lane-grt: inputs unchanged since it finished, skipped
+    stage lane-route: started at 2026-12-23T13:24:48Z, commit 9c16532 (clean)
+
+In the scratch build ``top-s1``, a change to the balance's scripts ran
+``top-route-hold`` alone again, from synthesis to the global route skipped.
+
+Thread count
+------------
+
+``make signoff`` runs every stage, sign-off run and own check with one
+thread count, 8 unless ``SIGNOFF_JOBS`` says otherwise, and writes it as
+the first line of its log (``threads 8, commit 9c16532, started
+2026-12-23T13:24:47Z``).
+
+Clock-wire estimate on the global route
+---------------------------------------
+
+The balance on the global route (``retap_route.tcl``) puts the partitions'
+registers and the top's at the top's mean arrival by the global route's
+estimate of the clock wires. Run ``clock-rc-1`` timed ``top-final-20``'s
+balanced global route (5_1_grt.odb) one corner a session, against the same
+design extracted (6_final.spef). The estimate put the top's registers 25.5
+ps later than extraction at SS and 10.0 ps later at FF, and the lanes'
+clock pins 12.9 and 4.3 ps later, so that every lane came out later than the
+estimate against the top's mean, by 5.6 to 21.0 ps at SS. The ECO's Vt swaps
+then moved port registers by up to 40 ps.
+
+The clock nets carry 7,664 fF of wire in the estimate and 6,853 fF in
+extraction (0.894). Their extracted resistance, fitted against routed length
+per layer, matches the extraction rules' values (M2 30.4 ohm/um against the
+platform's 46.2), which alone accounts for 5.2 ps of the 25.5 ps at SS. The
+leaf nets run mostly on M2 and M3. ``clock_rc.tcl`` sets the rules'
+resistance and a capacitance fitted over all 40,843 nets' extracted wire
+capacitance against their global-route length on each layer (it predicts
+the clock nets' total within 0.2%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform R (ohm/um)
+     - Fitted R
+     - Platform C (fF/um)
+     - Fitted C
+   * - M2
+     - 46.2
+     - 29.7
+     - 0.185
+     - 0.160
+   * - M3
+     - 36.3
+     - 31.3
+     - 0.154
+     - 0.140
+   * - M4
+     - 20.3
+     - 18.0
+     - 0.189
+     - 0.184
+   * - M5
+     - 19.3
+     - 19.0
+     - 0.172
+     - 0.118
+   * - M6
+     - 11.9
+     - 11.9
+     - 0.176
+     - 0.204
+
+Estimate minus extraction, in ps, on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - SS, platform
+     - SS, fitted
+     - FF, platform
+     - FF, fitted
+   * - Top's registers, mean
+     - +25.5
+     - +4.9
+     - +10.0
+     - -1.6
+   * - Free-running registers
+     - +31.3
+     - +10.1
+     - +13.9
+     - +1.8
+   * - Gated registers
+     - +10.9
+     - -8.2
+     - +0.1
+     - -10.3
+   * - Lanes' clock pins, mean
+     - +12.9
+     - -1.3
+     - +4.3
+     - -3.9
+   * - Lane offset from the top's mean, over the eight lanes
+     - -21.0 to -5.6
+     - -12.0 to -0.2
+     - -11.3 to -0.8
+     - -7.1 to +2.7
+
+Net by net the scatter is wide (extracted over estimated capacitance has a
+median of 0.84 and a 10th to 90th percentile range of 0.71 to 1.05), so no
+per-layer figure places every lane. A clock-only fit brought the mean to
+-0.5 ps at SS but lowered M4 and M6, where the trunk runs, and put the outer
+lanes up to 16.2 ps early. The layer RC acts on data nets too, and with it
+the near-critical setup paths read 36.7 ps optimistic on average, so only
+the balance sources the file: it reads clock arrival and clock slew alone.
+The hold and setup repair on the global route keeps the platform's figures.
+With the fit, the balance of ``top-s1`` put the top's mean at 653.8 ps at
+SS and 353.2 ps at FF on its own estimate, against 676.8 and 366.0 ps with
+the platform's figures, and the lanes' registers at -9.4 to -1.5 ps (SS)
+and -8.0 to +0.4 ps (FF) from it. How far the ECO still moves them is read
+on the clean run.
