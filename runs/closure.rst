@@ -220,3 +220,12 @@ SS and 353.2 ps at FF on its own estimate, against 676.8 and 366.0 ps with
 the platform's figures, and the lanes' registers at -9.4 to -1.5 ps (SS)
 and -8.0 to +0.4 ps (FF) from it. How far the ECO still moves them is read
 on the clean run.
+
+The measurement is ``scripts/clock_rc/measure.tcl``, run through the
+flow's ``run`` target one corner a session on the global route
+(``MEASURE_CASE=grt``, with ``MEASURE_RC`` naming a layer RC file) and on the
+extracted database (``MEASURE_CASE=spef``), and the fits are ``fit.py``,
+``fit_signals.py`` and ``fit_joint.py`` on its output folder, with the
+routed lengths from ``wire_layers.py`` and the extracted resistance from
+``spef_res.py``. ``clock_rc.tcl`` holds the values that ``fit_joint.py``
+printed.
