@@ -18,29 +18,33 @@ coloured by unit from the lane pins at the south to the port registers at
 the north (aligner, decoder, matcher, sequencer beside the table column,
 registers, capture).
 
-**Status: both levels are signed off.** The RTL is complete and passes
-its testbench, mutants and coverage at both levels. The lane `trg_lane` is
-routed to GDS with its hand-off views (run `lane-final-5`, commit ad733f3,
-built again unchanged as `lane-final-6`) and its full sign-off run ends in
-SIGNOFF PASS (27 checks). The top `trg_top` is `top-final-25` (commit
-763cfe9): the routed database of `top-final-20` (0 router violations)
-taken through the ECO stage on the routed database (`make top-eco`),
-routed again to 0 violations and taken to GDS. Its full sign-off run ends
-in SIGNOFF PASS (29 checks): setup +8.98 ps at SS, hold in both modes at
-every corner, clock slew, port skew, slew, routing, DRC, LVS, IR, power
-and the function, logic and constraint checks. The pending list is empty.
-The own checks pass on both levels' final databases: flat timing across
-the hierarchy, port-register arrival (the lanes' port registers and the
-top's within -24.3 to +22.7 ps of the top's mean at SS and -19.2 to +18.8
-ps at FF), scan shift, the four-state reset check, the floorplan, scan and
-Vt targets and the withdrawn-shape check. The top's figures in the table
-below are `top-final-25`'s unless a row names another run; the record
-*Top routing* in runs/ has the passes before it.
+**Status: sign-off rests on `top-final-25`, built from two commits'
+flows, and not yet on a clean run.** The lane `trg_lane` passes its full
+sign-off run (SIGNOFF PASS, 27 checks; run `lane-final-5`, commit ad733f3,
+built again unchanged as `lane-final-6`). The top `trg_top` that passed
+(SIGNOFF PASS, 29 checks, empty pending list; setup +8.98 ps at SS, hold
++1.8 ps at FF) is `top-final-25`: the routed database of `top-final-20`
+(commit cec7b5a, itself started from `top-final-18`'s global route) taken
+through the ECO stage of commit 763cfe9. The specification counts a design
+as signed off when one `make signoff` run from a clean checkout gives
+SIGNOFF PASS at every level and the own scripts pass, and no such run has
+finished yet.
 
-The ECO stage exists because the third trial's router had climbed to 1.48
-million markers: `extract_parasitics` drops the router's patches from the
-wires of the session that it runs in, so extraction now has a session of
-its own and the repair reads its SPEF.
+Since `top-final-25`, the flow has been changed at the causes of what
+passed by a workaround or went unseen (records in
+[runs/closure.rst](runs/closure.rst)): every repair session sets the flow's
+dont_use list (`top-final-25` holds 3,820 barred HB4xp67, which
+`make final-check` now fails), the own shift sessions time the
+clock-gated registers, the ECO's router fails on any violation left and
+takes out beforehand the wires cut inside a pin that stopped it with
+DRT-1231, the balance on the global route reads clock wires with layer RC
+fitted to extraction, the AXI clock's paths are timed in sessions of one
+corner after every clock change, stages restart by the content of their
+inputs, and `make signoff` pins one thread count. The clean run
+(`signoff-clean`) started from an empty build folder at commit 96dc0af
+and resumes by content at each later commit; its lane sign-off passed at
+commit c5054f9. Until it ends, the figures below are those of the runs
+that each row names.
 
 **RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
 Both levels' final netlists pass the sign-off command's equivalence and RTL
@@ -88,14 +92,15 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through placement with its floorplan check and `signoff run --early`, its views, and the top's synthesis with `--early` |
+| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through global placement with its floorplan check and `signoff run --early`, its views, and the top's synthesis with `--early` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make sim` | Runs the ten bench runs in Verilator |
-| `make lane-place`, `make lane-check` | The lane through placement, and its floorplan and scan check |
-| `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, SDC, SPEF, GDS) |
-| `make top-place`, `make top-final`, `make top-hold`, `make top-route-hold` | The top through placement, and to GDS; `top-hold` is its hold repair between the tree and routing (the core clock's paths with both corners loaded, then the rest at the fast corner alone), and `top-route-hold` balances the taps and gate feeds and repairs hold again on the global route; `top-final` runs both. `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
-| `make top-eco` | The top's ECO on its routed database (`top-final` runs it between routing and fill): extraction in a session of its own, then in func the clock pin and port-register balance by Vt swaps and moves, slew, setup and hold repair, then hold in shift, each on the extracted parasitics with both corners loaded, and the router on the changed nets |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks below (outside CI) |
+| `make lane-gp`, `make lane-place`, `make lane-check` | The lane through global placement or placement, and its floorplan and scan check |
+| `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, DEF, SPEF, GDS and the SDC of each mode) |
+| `make top-place`, `make top-final` | The top through placement, and to GDS: the tree, hold repair after it (`flow/trg_top/hold.sh`), the global route with its clock balance and hold steps (`route_hold.sh`), detailed routing, the ECO stage and fill, final report and GDS (`finish.sh`). `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
+| `make top-eco` | The top's ECO on its routed database (`top-final` runs it): extraction in a session of its own, then in func the clock pin and port-register balance by Vt swaps and moves, slew, setup and hold repair, hold in shift, setup and hold at SS alone and hold at FF alone, each on the extracted parasitics, and the router on the changed nets |
+| `make top-views` | The top's hand-off views in `build/trg_top/views`, as the lane's |
+| `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command at each level, and the own checks below (outside CI). Every stage runs through `scripts/stage.sh` and is skipped while the content of its inputs and the stages before it is unchanged, so an interrupted run resumes from its last finished stage. `SIGNOFF_JOBS` (8) is the one thread count of every stage |
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
 | `make final-check`, `make withdrawn-check` | The floorplan, scan and Vt check on the final databases, and the withdrawn macro in every netlist, view and GDS |
@@ -109,42 +114,27 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The ECO's router stopped twice at DRT-1231 on the same untouched scan
-  pin beside new hold buffers (`u_axi_slave.request_wdata[13]` SI). The
-  step takes that net's wires out and routes again in a fresh session;
-  why the pin loses its access point is not read.
-- In shift mode, with `scan_en` held at 1, OpenSTA passes no clock edge
-  through the AXI clock gate, whose SE pin is held at 1, so the flow's
-  shift step on the global route (`hold_route.tcl`) and the own flat
-  timing leave the AXI slave's registers untimed while sign-off times
-  them. The ECO's shift step leaves `scan_en` free and repairs them
-  (sign-off of `top-final-23` passes hold in shift). The flow's earlier
-  shift step and the flat timing's shift session are unchanged.
-- The balance on the global route uses the global route's clock-wire
-  estimate, which puts the top's register tree about 33 ps later at SS
-  than extraction does. The ECO's Vt swaps on the extracted database
-  balance the port registers instead; the estimate has not been
-  correlated with extraction.
-- The top's hold steps between the tree and routing (`hold_core.tcl`,
-  `hold_fast.tcl`, `hold_route.tcl`) and the retap step set no dont_use, so
-  their repairs used HB4xp67 delay cells (3,820 in `top-final-20`), which
-  the platform's `*xp*` pattern bars in the stock steps. Sign-off passes
-  with them; the steps have not been changed, since that would mean
-  routing the top again. The ECO step sets the flow's dont_use.
+- The clean `make signoff` run has not finished. Its lane stages and the
+  lane's sign-off are done; the top's stages run from commit c5054f9.
+- The ECO router's fix for DRT-1231 (wires cut on a gcell line inside one
+  of their own pins are taken out before routing) was checked with the
+  router's pin access and a scan of the wires only. Whether the ECO's
+  router now runs without the retry is read on the clean run. The retry in
+  a fresh session stays as a logged fallback.
+- Without the barred HB delay cells, hold repair on the top takes about
+  1.5 times the cells (5,803 BUFx2 against 3,771 HB4xp67 on the global
+  route of `top-s1`), and its setup at SS on the global route is +0.12 ps
+  after the hold steps.
 - The clock gates hang on the trunk, so their clock paths part from the
   register tree's at the clock port, and the SDC's 5% derates cost every
   check between gated and free-running registers about a tenth of the
-  insertion delay (712 ps at SS on `top-final-14`'s global route). The
-  gated branches are aimed 40 ps late to offset it on the table reads.
-  Feeding the gates from the register tree instead would share the path;
-  the tree step moved 72 of the 73 gates to the trunk because their
-  branches landed more than 15 ps late even from the best tree buffer
-  within 100 um.
-- The flow's sessions load both corners, and the generated AXI clock then
-  takes the slow corner's latency at FF. Hold at the top is repaired with
-  the AXI clock's paths left out of the two-corner session and repaired in
-  a session of the fast corner alone (`make top-hold`), and the flow's own
-  repair after global routing acts on setup only.
+  insertion delay. The gated branches are aimed 40 ps late to offset it on
+  the table reads. One attempt at a tree with the gates on the register
+  tree is being judged on a scratch build at the global route.
+- The layer RC that brings the balance's clock estimate to extraction acts
+  on data nets too, so only the balance uses it; the repair on the global
+  route keeps the platform's figures, and the extracted hold misses of
+  gated registers' scan inputs are still found only by the ECO.
 - The top's own logic is 36,894 placed instances against the 16,000
   estimate, and the lane 31,710 synthesized cells against 24,000 at the
   smallest accepted slot count. The reasons are in the record
@@ -153,3 +143,6 @@ The reference documents are the interface specification
   not specified; no test depends on it.
 - Mutant survivors that no test can reach are listed with their reasons in
   the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
+- The table's rows for scan, four-state, withdrawn shape, SLVT and size
+  name `top-final-18`; the same checks passed again on `top-final-25` and
+  are to be taken from the clean run.
