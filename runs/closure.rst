@@ -229,3 +229,87 @@ extracted database (``MEASURE_CASE=spef``), and the fits are ``fit.py``,
 routed lengths from ``wire_layers.py`` and the extracted resistance from
 ``spef_res.py``. ``clock_rc.tcl`` holds the values that ``fit_joint.py``
 printed.
+
+Hold steps on the global route without the delay cells
+------------------------------------------------------
+
+With BUFx2 for hold, the core step of ``hold_route.tcl`` in ``top-s1``
+left setup at SS at +0.12 ps when its repair ended, and its legalisation
+and incremental route then read -11.33 ps on the cross-lane compare
+(``gen_lane[6].u_lane_gather/record_tag[5]`` to
+``u_xlane_compare.gen_lane[5].pick_newest``). The core step and the SS step
+now estimate the new routes and repair setup and then hold again before
+they write the database, and the SS step, which times the AXI clock's paths
+correctly, comes last. A setup repair alone in the SS step (``top-s1b``)
+moved hold at SS from +5.51 to -11.77 ps; with the hold repair after it
+(``top-s1c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step on the global route, after repair
+     - Setup at SS
+     - Hold
+   * - core (both corners)
+     - +0.12 ps
+     - +5.00 ps
+   * - fast (FF alone)
+     -
+     - +5.02 ps
+   * - shift (both corners, ``scan_en`` free)
+     -
+     - +5.00 ps
+   * - slow (SS alone)
+     - +0.12 ps
+     - +5.51 ps
+
+``top-final-20`` read +0.92 ps of setup at the same point. The clean run's
+global route gave the same figures as ``top-s1c``.
+
+The ECO's router
+----------------
+
+``eco.tcl``'s route step checked only that every net was routed, so the
+first route of ``top-final-25`` wrote a database with 599 router
+violations, and fill and GDS ran on it. The step now counts the violations
+in the router's final report and stops on any.
+
+Both ECO routes had stopped in their third iteration with::
+
+    [ERROR DRT-1231] Pin u_axi_slave.request_wdata\[13\]$_DFFE_PP_/SI does not have access point
+
+Run ``eco-pins-1`` read the ECO's databases without routing. The ECO's
+legalisation keeps its padding (every pair of cells has at least two free
+sites, before and after the ECO), the nearest new cell (hold13753, a BUFx2)
+stands 13 sites from the register, and the router's pin access gives the
+pin its access point at M2 (336.213, 210.483) um in both databases. The
+pin's own net is one that the ECO does not touch, and the main route had
+cut its M2 wire at x = 336.300 um, inside the pin's shape (336.185 to
+336.308 um). That is a gcell line, and in the router's schedule the third
+iteration's workers start there: such a worker takes the pin in through the
+cut end, keeps only the access points inside its box, finds none, and
+stops. The retry that first took out the net's wire routed clean. 28 nets on
+cell pins carry such a cut in the routed database, half of them on edges of
+the second iteration's workers.
+
+The route step now takes out, before the router starts, the wires of every
+net that ends on a gcell line inside one of its own cell pins (28 nets on
+``top-final-25``'s ECO database, none left after). The retry in a fresh
+session stays as a fallback and is logged. Whether the router now runs
+without it is read on the clean run.
+
+The AXI clock in two-corner sessions
+------------------------------------
+
+With both corners loaded, the generated AXI clock takes the slow corner's
+latency at FF, so the two-corner repair sessions leave the AXI clock's paths
+out and the flow's final report read hold at FF that sign-off did not
+(-264.9 ps in one record). The ECO changes the clock (Vt swaps on the taps
+and leaf drivers, moved clock pins), and no session timed the AXI paths
+after it. The ECO now has a step at SS alone (setup, then hold of the AXI
+clock's paths and the ports) and one at FF alone (hold), and the fill,
+final report and GDS run with the slow corner alone, followed by a report
+of the fast corner alone (``6_report_fast.log``). Run ``top-eco-26`` ran the
+new steps on ``top-final-25``'s routed database, which sign-off had passed:
+SS alone read setup +8.90 ps and hold +5.30 ps, FF alone hold +5.05 ps,
+and neither step changed a cell.

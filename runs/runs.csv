@@ -81,3 +81,9 @@ top-eco-24,trg_top,scratch copy of eco.tcl (working tree after cecda2d) on a cop
 top-final-25 (first route),trg_top,bd7ff84 (eco.tcl as committed) on a copy of top-final-20's routed database,ECO router: first try stopped at DRT-1231 in its third iteration (1395 611); the in-session second try met 1995 and stayed at 599 from its fifth iteration to its last (64); fill and GDS ran on it; set aside,,,,,599 (router; M1 and M2 spacing and shorts between gated clock nets and the rails),,,"235 hold buffers for 172 endpoints in func, 151 for 59 in shift; four port registers moved to the nets above their leaf drivers; nine clock nets without wires; the route step was run again in a fresh session"
 top-final-25,trg_top,763cfe9 (eco.tcl and Makefile as committed) on a copy of top-final-20's routed database,"GDS (ECO router in a fresh session after DRT-1231: 1395 611 606 8 1 1 0, 54 minutes on eight threads)",+8.98 in the final report,0,func +5.02 after repair (session),,0 (router),,40032 placed,"own checks all pass: port arrival SS partitions -15.6 to +22.7 ps, top -24.3 to +19.1 ps; FF -13.6 to +13.6 and -19.2 to +18.8 ps; flat timing, final check, withdrawn, xcheck, scan shift pass"
 top-final-25-signoff,trg_top,763cfe9 (top-final-25),"full sign-off (signoff run -j 12 --record, empty pending list): SIGNOFF PASS (29 checks); the run before it failed only on electrical's emptied pending row",setup +8.98 (SS),,"+4.9 (SS), +9.0 (TT), +1.8 (FF), func and shift",,0; DRC and LVS pass,,,clock slew 48.4 ps; port skew 47.8 ps; IR 0.50%; power 242.5 mW
+top-s1,trg_top,96dc0af (scratch build on top-final-18's placement; four threads),"global route, balance and hold steps (stopped before detailed routing)",-11.33 after the hold steps (SS),,"+5.04 (shift, scan_en free: -103.64 before repair); +4.74 (two corners)",0,,,44780,"dont_use set in every repair session: 0 barred cells, 5,803 BUFx2 hold buffers (top-final-20: 3,771 HB4xp67); tree's hold step 457 buffers and -19.88 ps left (58 and +8.69 before the change)"
+clock-rc-1,trg_top,scratch scripts on top-final-20's global route and extraction,clock arrival of the global route's estimate against extraction,,,,,,,,"estimate minus extraction, top's registers: +25.5 ps at SS and +10.0 at FF with the platform's layer RC, +4.9 and -1.6 with clock_rc.tcl; lanes against the top's mean -21.0 to -5.6 ps (SS) before, -12.0 to -0.2 after"
+eco-pins-1,trg_top,scratch scripts on top-final-25's ECO databases,"DRT-1231 cause: pin access and wire geometry (no routing)",,,,,,,,"u_axi_slave.request_wdata[13] SI keeps its access point (pin_access: 0 pins without one) and no new cell abuts it (every cell keeps 2 free sites); its own M2 wire was cut at the gcell line x = 336.300 um inside the pin, where the third iteration's workers start; 28 nets on cell pins are cut so"
+top-s1b,trg_top,9c16532 with clock_rc.tcl in the balance (scratch),"balance and hold steps on the global route again",-11.33 after the hold steps (SS),,+5.00,0,,,,"balance on the fitted clock estimate: top's mean 653.8 ps (SS) and 353.2 ps (FF), lanes -9.4 to -1.5 ps (SS) and -8.0 to +0.4 ps (FF) from it; core step: setup +0.12 ps before its hold repair, -11.33 after the legalisation and incremental route"
+top-s1c,trg_top,c5054f9 working tree (scratch),"balance and hold steps on the global route, order core, FF, shift, SS with setup and hold repaired after the incremental route",+0.12 after the hold steps (SS),,"+5.00 (two corners), +5.02 (FF), +5.00 (shift), +5.51 (SS)",0,,,,"a setup repair alone in the SS step had left hold at SS at -11.77 ps (second trial), hence the hold repair after it"
+top-eco-26,trg_top,c227da0 eco.tcl on a copy of top-final-25's routed database (scratch),"ECO steps extract, func, shift, slow (SS alone) and fast (FF alone); no routing",+8.90 before,,"SS alone +5.30 and FF alone +5.05 before their steps, nothing to repair",,,,,"the new steps run on the database that sign-off passed and find nothing, as sign-off did"
