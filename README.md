@@ -92,7 +92,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through global placement with its floorplan check and `signoff run --early`, its views, and the top's synthesis with `--early` |
+| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through placement with its floorplan check and `signoff run --early`, its views, and the top's synthesis with `--early` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-gp`, `make lane-place`, `make lane-check` | The lane through global placement or placement, and its floorplan and scan check |
