@@ -14,7 +14,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
 	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image \
-	scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
+	pin-tables scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
 
@@ -276,6 +276,13 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# Pin tables of both levels for the integration notes, from their final databases
+pin-tables:
+	PIN_SOURCE=$(TOP_RESULTS)/6_final.odb PIN_TABLE=doc/pins_trg_top.csv $(if $(TOP_RUN),PIN_RUN=$(TOP_RUN)) \
+	  openroad -no_splash -threads 2 -exit scripts/pin_table.tcl
+	PIN_SOURCE=$(LANE_RESULTS)/6_final.odb PIN_TABLE=doc/pins_trg_lane.csv $(if $(LANE_RUN),PIN_RUN=$(LANE_RUN)) \
+	  openroad -no_splash -threads 2 -exit scripts/pin_table.tcl
 
 # Layout picture of the lane for the README, from its latest database
 LANE_UNITS := u_aligner/* u_decoder/* u_matcher/* u_sequencer/* u_regs/* u_capture/*

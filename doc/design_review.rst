@@ -8,12 +8,17 @@ and the budgets. They worked concrete cases through the plan by reading only,
 and reported a fault only where they could show its failing case. Findings R1
 to R13 come from that review. R14 to R18 come from a second reading of the
 fixed plan, also by reading. No simulation or layout run was made for either.
+R19 to R24 are faults of the flow and of the project's own checks that the
+runs up to ``top-final-25`` showed, each with the run that showed it.
 
 Each fix is now part of *Kampot-TRG specification* or *Kampot-TRG interface*.
 A bench run is named by its plusarg (``test=NAME``) in the testbench of
 ``trg_top``, and a command number refers to the command list of that run's
 case. All ten bench runs pass at two slots. Covered means that the run
 exists and passes. Open means that the run or script does not exist yet.
+Clean run, pending means that the fix is in the flow and its check belongs
+to the clean ``make signoff`` run ``signoff-clean``, which has not reached it
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +96,10 @@ exists and passes. Open means that the run or script does not exist yet.
        least four cycles.
      - ``test=reset_core`` and ``test=reset_axi``, and ``make xcheck``,
        the four-state reset simulation of the gate-level netlists (Icarus 13
-       does not compile the lane's RTL). It passed on the routed lane of run
-       ``lane-final-1`` and on the placed top of run ``top-place-3``; the
-       final top netlist has not been simulated.
-     - Covered; final top open
+       does not compile the lane's RTL). It passes on the final netlists of
+       ``top-final-25`` (7 control outputs known in all 100 cycles after
+       reset) and ``lane-final-5`` (4 control outputs).
+     - Covered
    * - R7
      - During a core reset without a configuration write, the gates of the
        configuration and counter registers stay closed, and those registers
@@ -102,9 +107,10 @@ exists and passes. Open means that the run or script does not exist yet.
      - High
      - Every ``clock_gate`` enable includes the reset of its domain.
      - ``test=reset_core``, every configuration and counter register read
-       at its reset value after a core reset in mid-traffic. The four-state
-       reset simulation is open.
-     - Covered, simulation open
+       at its reset value after a core reset in mid-traffic, and
+       ``make xcheck`` on the final netlists of ``top-final-25`` and
+       ``lane-final-5``
+     - Covered
    * - R8
      - A lane armed onto page 1 first judges the page 0 arcs, because the
        macros latched {0, s0} in the cycle before. A table write accepted in
@@ -144,9 +150,11 @@ exists and passes. Open means that the run or script does not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        registers, and the trigger registers sit at that mean. The
        specification now says so.
-     - Sign-off timing and clocks checks of the top, flat timing at SS. No
-       clock tree or flat timing run has been made yet.
-     - Open
+     - Sign-off of ``top-final-25``: ``trig_out`` output setup +244.2 ps
+       at SS from the mean arrival, and the 12 ``core_clk`` port registers
+       within 19.1 ps of the mean at SS. ``make flat-timing`` on
+       ``top-final-25`` reads setup +9.0 ps at SS.
+     - Covered
    * - R12
      - With a 0 ps minimum held only against the partition clock, the later
        top clock at the far partitions (about 120 ps at FF) leaves 648 lane
@@ -156,11 +164,11 @@ exists and passes. Open means that the run or script does not exist yet.
      - Every partition input has a minimum input delay of -50 ps, which puts
        the hold margin inside the partition. The top balances the partition
        register arrival to within 30 ps of its own mean at each corner.
-     - ``make flat-timing`` (every lane input's hold at FF) and
-       ``make port-arrival``. Neither has run on routed databases of both
-       levels. The top's trunk and taps leave the outer partitions' registers
-       late in a trial at placement (run record *Top clock tree*).
-     - Open
+     - ``make flat-timing`` on ``top-final-25`` with ``lane-final-5``:
+       every lane input meets hold at FF, the worst +50.2 ps (lane 3).
+       ``make port-arrival``: the lanes' port registers lie -15.6 to +22.7 ps
+       of the top's mean at SS and -13.6 to +13.6 ps at FF.
+     - Covered
    * - R13
      - The 76 by 152 um outline was sized from the Liberty area of the macros
        (2,752 um2). Their LEF footprints are 2,849 um2, and with taps the
@@ -210,9 +218,12 @@ exists and passes. Open means that the run or script does not exist yet.
      - No change to the design. The sign-off command counts a hardened block
        with the power of its own run by default, and the top analysis
        therefore includes the lane power from the lane runs.
-     - IR check of the top, and a check that the analysed total equals eight
-       lanes plus the logic of the top. The IR runs have not been made yet.
-     - Open
+     - IR check of ``top-final-25``'s sign-off with each lane at the
+       28.69 mW of its own run: 0.50% on VDD and 0.46% on VSS (limit 2.0%).
+       The analysed 242.48 mW equals the eight lanes' 229.54 mW
+       (8 by 28.69 mW) plus the top's own 12.94 mW (8.89 mW internal,
+       3.96 mW switching and 0.08 mW leakage).
+     - Covered
    * - R18
      - A rewritten pattern inherits the partial match of the old pattern,
        because the prefix vector survives disarming and bubbles. The new
@@ -222,4 +233,104 @@ exists and passes. Open means that the run or script does not exist yet.
        pattern or ``SLOT_CFG``.
      - ``test=sequencer``, command 866, the hit counter of lane 6 reads
        exactly 1. A kept prefix vector gives 10.
+     - Covered
+   * - R19
+     - The top's hold steps after the tree and on the global route
+       (``hold_core.tcl``, ``hold_fast.tcl``, ``hold_route.tcl``) and the
+       retap step loaded the design without the flow's dont_use list, and
+       their repair used HB4xp67 delay cells, which the platform's ``*xp*``
+       pattern bars. ``top-final-25`` holds 3,820 of them, and sign-off
+       passed with them.
+     - Medium
+     - Every repair session of the top sets ``DONT_USE_CELLS`` like the
+       flow's own steps. ``make final-check`` counts the cells whose master
+       matches the list (fill, decap and the wrapper's ICGx2 aside) and fails
+       on any. It reads 3,820 on ``top-final-25`` and 0 on the lane.
+     - ``make final-check`` in ``signoff-clean``. On the global route of the
+       scratch build ``top-s1`` the hold repair took BUFx2 and left no
+       barred cell.
+     - Clean run, pending
+   * - R20
+     - An ASAP7 ICG whose SE is held at 1 passes no clock edge in OpenSTA.
+       The shift SDCs hold ``scan_en`` at 1, so the flow's shift step on the
+       global route and the project's flat timing left every clock-gated
+       register untimed in shift. Sign-off times them and read hold -85.9 ps
+       in shift at SS on ``top-final-20`` (``s_axi_wdata[12]`` into the AXI
+       slave), where the flow's step had read -0.20 ps.
+     - High
+     - The shift step on the global route and the flat timing free
+       ``scan_en`` at the ICGs' SE pins after reading the SDC, as the ECO's
+       shift step does. Flat timing counts timed, unconstrained and unclocked
+       endpoints in each mode, fails on any that the SDC does not name with a
+       reason, and equals sign-off's timed endpoints (31,420 in the top and
+       11,512 in the lane).
+     - ``make flat-timing`` and sign-off's hold in shift in
+       ``signoff-clean``. In ``top-s1`` the shift step read -103.64 ps
+       before its repair and +5.04 ps after.
+     - Clean run, pending
+   * - R21
+     - The ECO's router on ``top-final-25`` stopped at DRT-1231 in its third
+       iteration (``u_axi_slave.request_wdata[13]`` SI has no access point).
+       The retry in the same session stayed at 599 violations for 60
+       iterations, and the step wrote that database as routed without
+       reading the count. The pin had lost its access because the net's
+       wires were cut at a gcell line inside the pin, and the third
+       iteration's workers, which start on that line, took the pin in
+       through the cut end.
+     - High
+     - The route step fails on any router violation left. Before routing it
+       takes out the wires of every net that ends on a gcell line inside one
+       of its own cell pins (28 nets on ``top-final-25``'s ECO database). A
+       retry in a fresh session stays as a logged fallback.
+     - ``make top-eco`` and sign-off's routing, DRC and LVS checks in
+       ``signoff-clean``. ``top-final-25``'s route, run again in a fresh
+       session, reached 0 violations.
+     - Clean run, pending
+   * - R22
+     - The balance on the global route brings the partitions' registers to
+       the top's mean by the global route's estimate of the clock wires,
+       which puts the top's register tree about 33 ps later at SS than
+       extraction (``top-final-18``). After extraction the partitions' port
+       registers lay +28.5 to +54.4 ps from the top's mean at SS, over the
+       30 ps window. Run ``clock-rc-1`` reads the tree's mean 25.5 ps late at
+       SS and 10.0 ps late at FF on ``top-final-20``.
+     - Medium
+     - The balance reads the clock wires with layer resistance and
+       capacitance fitted to extraction (``clock_rc.tcl``), which leaves
+       +4.9 ps at SS and -1.6 ps at FF on the same database. The ECO's Vt
+       swaps on the extracted database balance what is left.
+     - ``make port-arrival`` in ``signoff-clean``
+     - Clean run, pending
+   * - R23
+     - With both corners loaded in one session, the generated AXI clock
+       takes the slow corner's latency up to its gate in the fast analysis
+       too. The flow's two-corner reports read hold -193.1 ps
+       (``top-final-12``) and -264.9 ps at FF (``top-final-20``'s final
+       report) on AXI paths that sign-off, which times one corner at a time,
+       does not see. A repair on those figures would chase misses of about
+       200 ps that do not exist, and a real miss on the same paths cannot
+       be told apart.
+     - Medium
+     - The two-corner sessions leave the AXI clock's paths out by false paths
+       that live only in the session, and sessions of one corner alone
+       repair them: the hold steps after the tree and on the global route,
+       and the ECO after its clock changes, at SS alone and at FF alone. The
+       final report runs at SS alone, with an FF report of its own.
+     - Sign-off's hold at SS, TT and FF in both modes, and the flow's final
+       reports, in ``signoff-clean``
+     - Clean run, pending
+   * - R24
+     - The Makefile guarded its long stages by file dates, and the checkout
+       is laid anew in every session, so a resumed run redid or skipped
+       stages by accident.
+     - Medium
+     - Every stage runs through ``scripts/stage.sh``, which hashes the
+       stage's command line, the content of its input files and the stamps
+       of the stages before it, and skips the stage only while all of them
+       and its outputs are unchanged. The flow's own steps are called through
+       their ``do-`` targets, which compare no dates.
+     - ``signoff-clean``, started again at commit 9c16532 after a stop in the
+       lane's detailed route: every finished lane stage up to the global
+       route was skipped, and ``lane-route`` ran again (record *Closure
+       fixes*)
      - Covered

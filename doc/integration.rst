@@ -1,92 +1,365 @@
 Kampot-TRG integration notes
 ============================
 
-Kampot-TRG reaches the chip as one hardened block, ``trg_top``, which contains
-eight instances of the hardened lane partition ``trg_lane`` and 40 SRAM
-macros. Its lane pins face the front end along the south edge, and the
-AXI4-Lite and trigger pins sit at the centre of the north edge. You connect a
-single core clock, two asynchronous resets, the eight lane words, an AXI4-Lite
-master aligned by ``axi_phase``, and the trigger interface to the timebase. The
-function of each port and register is specified in *Kampot-TRG interface*,
-and the architecture in *Kampot-TRG specification*.
+Kampot-TRG reaches the chip as one hardened block, ``trg_top``, 716.418 by
+214.38 um, which contains eight instances of the hardened lane partition
+``trg_lane`` and their 40 SRAM macros. Its lane pins face the front end along
+the south edge, and the AXI4-Lite and trigger pins sit at the centre of the
+north edge. You connect one core clock, two asynchronous resets, the eight
+lane words, an AXI4-Lite master aligned by ``axi_phase``, the trigger
+interface to the timebase and 36 scan chains. The function of each port and
+register is specified in *Kampot-TRG interface*, and the architecture in
+*Kampot-TRG specification*.
+
+The figures in these notes come from the signed-off runs named in each
+table: ``top-final-25`` for the top (SIGNOFF PASS, 29 checks) and
+``lane-final-5`` for the lane (SIGNOFF PASS, 27 checks). The clean
+``make signoff`` run ``signoff-clean`` rebuilds both levels from a checkout
+and will replace them. Where a figure is the sign-off command's, the table
+gives its key in ``build/signoff/NAME/report.json``, so that it can be read
+again from the new run.
 
 Hand-off views
 --------------
 
-The lane abstract is the only hand-off view built so far. ``make lane-views``
-writes it from the routed lane, with its extracted parasitics, into
-``build/trg_lane/views``, one corner per session, and the flow of the top
-reads it from there. Everything is built under ``build/``, which is a link
-from the checkout to a build area outside it. The routed lane's abstract
-still obstructs the lane's north pins (see the open items of the README), and
-the GDS and the hand-off views of ``trg_top`` are not built yet.
+``make lane-views`` and ``make top-views`` write the views of each level from
+its final database, and ``make signoff`` runs both. Everything is built under
+``build/``. The lane's views go to ``build/trg_lane/views`` and the top's to
+``build/trg_top/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 48 18
+   :widths: 34 22 44
 
    * - View
-     - Written by
+     - Make target
      - File
-     - Status
-   * - Lane LEF
-     - ``make lane-views``
-     - ``build/trg_lane/views/trg_lane.lef``
-     - Built from the placed lane
-   * - Lane Liberty
-     - ``make lane-views``, one corner per session
-     - ``build/trg_lane/views/trg_lane_slow.lib``, ``trg_lane_fast.lib`` and
-       ``trg_lane_typical.lib``
-     - Built from the placed lane
-   * - GDS of both levels
-     - Final stage of the flow
-     - Not yet defined
-     - Not built
-   * - Routed netlist and SPEF of both levels
-     - Sign-off command
-     - Not yet defined
-     - Not built
-   * - LEF and Liberty of ``trg_top``
-     - Abstract step of the flow
-     - Not yet defined
-     - Not built
-   * - SDC
-     - Committed
-     - ``flow/trg_lane/func.sdc``, ``flow/trg_lane/shift.sdc``,
-       ``flow/trg_top/func.sdc`` and ``flow/trg_top/shift.sdc``
-     - Written
-   * - Pin order
-     - Committed
-     - Section "Pins" below, with positions in the LEF
-     - Lane pins placed
+   * - LEF abstract
+     - ``lane-views``, ``top-views``
+     - ``trg_lane.lef``, ``trg_top.lef``
+   * - Liberty at SS (0.63 V, 100 C)
+     - ``lane-views``, ``top-views``
+     - ``trg_lane_slow.lib``, ``trg_top_slow.lib``
+   * - Liberty at TT
+     - ``lane-views``, ``top-views``
+     - ``trg_lane_typical.lib``, ``trg_top_typical.lib``
+   * - Liberty at FF
+     - ``lane-views``, ``top-views``
+     - ``trg_lane_fast.lib``, ``trg_top_fast.lib``
+   * - Final netlist
+     - ``lane-views``, ``top-views``
+     - ``trg_lane.v``, ``trg_top.v``
+   * - SPEF, all corners
+     - ``lane-views``, ``top-views``
+     - ``trg_lane.spef``, ``trg_top.spef``
+   * - DEF
+     - ``lane-views``, ``top-views``
+     - ``trg_lane.def``, ``trg_top.def``
+   * - GDS
+     - ``lane-views``, ``top-views``
+     - ``trg_lane.gds``, ``trg_top.gds``
+   * - SDC of the functional mode
+     - ``lane-views``, ``top-views``
+     - ``trg_lane_func.sdc``, ``trg_top_func.sdc``
+   * - SDC of the scan shift mode
+     - ``lane-views``, ``top-views``
+     - ``trg_lane_shift.sdc``, ``trg_top_shift.sdc``
+   * - Pin table
+     - ``pin-tables``
+     - ``doc/pins_trg_lane.csv``, ``doc/pins_trg_top.csv``
 
-Each Liberty view is written in a session with only its own corner loaded.
-With several corners loaded, the fast view would get the slow clock-to-output
-and hide hold misses at the next level. Note that the views are written with
-the constraints of the placed lane, which set a driving cell on every input.
-Whether the timing model counts that driver into its input arcs has not been
-checked.
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner, from a clock-only SDC (``views.sdc`` of the level: the clocks, and
+``scan_en`` held at 0) without port delays or ``set_driving_cell``. The
+boundary arcs therefore hold the level's own delays and nothing of its port
+budgets, and the fast view cannot borrow the slow corner's clock latency.
+The top's views read the lane's Liberty views of the same corner.
 
-The kit ships no layout for the ``fakeram`` macros, and their cells in the GDS
-are empty. You merge the layouts of the memory release in their place.
+The kit's extraction rules hold one corner, so one SPEF serves every corner.
+Sign-off reads the same 72.62 pF of wire at SS, TT and FF.
 
-Clocks and the AXI master
--------------------------
+The mode SDCs are the block's own sign-off constraints. They source the
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+which counts each port budget from the register at the mean clock arrival,
+and they load only where that file is installed.
+
+The kit ships no layout for the ``fakeram`` macros. Their cells in the GDS are
+empty (in the GDS of ``top-final-25``, ``fakeram7_128x64`` and
+``fakeram_256x128`` hold no shapes), and you merge the layouts of the memory
+release in their place. The lane's layout is already merged into the top's
+GDS.
+
+Pins
+----
+
+All signal pins of both levels are on M5. ``scripts/pin_table.tcl`` reads a
+level's database or its LEF abstract and writes one line per pin (name,
+direction, edge, layer, and the centre of the pin shape in um from the
+level's lower left corner), sorted by edge and then from west to east.
+``doc/pins_trg_top.csv`` and ``doc/pins_trg_lane.csv`` are generated from the
+final databases of ``top-final-25`` and ``lane-final-5``, and the first line
+of each names its source. The LEF abstract of ``top-final-25`` gives the same
+table. The top has 198 pins on the north edge and 648 on the south edge, and
+the lane 148 and 81.
+
+Lane n of the front end connects to the south edge of the top directly below
+partition n, lane 0 at the west. Each of the top's lane pins is placed
+straight below the partition pin that it feeds, and the groups repeat at the
+partition pitch of 90.432 um. Within a lane the data bits run in ascending
+order from west to east, with ``lane_valid`` at the east end.
+
+.. list-table:: Pins of ``trg_top`` (``top-final-25``, die centre at x = 358.209 um)
+   :header-rows: 1
+   :widths: 38 10 10 8 34
+
+   * - Port group
+     - Width
+     - Edge
+     - Layer
+     - Span in x (um)
+   * - ``lane_data[80n+79:80n]``, lane n
+     - 80
+     - South
+     - M5
+     - 21.468 to 79.932, plus 90.432 n
+   * - ``lane_valid[n]``
+     - 1
+     - South
+     - M5
+     - 80.652, plus 90.432 n
+   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``, above lane n
+     - 8
+     - North
+     - M5
+     - 59.916 to 61.932, plus 90.432 n
+   * - ``s_axi_*``
+     - 118
+     - North
+     - M5
+     - 348.012 to 398.124
+   * - ``clk``
+     - 1
+     - North
+     - M5
+     - 358.188
+   * - ``rst_n``, ``axi_rst_n``
+     - 2
+     - North
+     - M5
+     - 351.852, 358.380
+   * - ``trig_out``, ``trig_arm``, ``trig_qualify``
+     - 3
+     - North
+     - M5
+     - 350.220, 353.772, 353.676
+   * - ``axi_phase``
+     - 1
+     - North
+     - M5
+     - 347.916
+   * - ``scan_en``
+     - 1
+     - North
+     - M5
+     - 397.740
+   * - ``scan_in[35:32]``
+     - 4
+     - North
+     - M5
+     - 178.956, 357.996, 537.228, 715.596
+   * - ``scan_out[35:32]``
+     - 4
+     - North
+     - M5
+     - 179.052, 358.092, 358.284, 537.324
+
+.. list-table:: Pins of ``trg_lane`` (``lane-final-5``, edge centre at x = 39.96 um)
+   :header-rows: 1
+   :widths: 38 10 10 8 34
+
+   * - Port group
+     - Width
+     - Edge
+     - Layer
+     - Span in x (um)
+   * - ``lane_data[79:0]``
+     - 80
+     - South
+     - M5
+     - 19.740 to 78.204
+   * - ``lane_valid``
+     - 1
+     - South
+     - M5
+     - 78.924
+   * - ``cfg_req_*``
+     - 46
+     - North
+     - M5
+     - 1.020 to 22.332
+   * - ``cfg_rsp_*``
+     - 34
+     - North
+     - M5
+     - 22.812 to 38.508
+   * - ``rst_n``
+     - 1
+     - North
+     - M5
+     - 38.940
+   * - ``clk``
+     - 1
+     - North
+     - M5
+     - 39.948
+   * - ``glb_*``
+     - 7
+     - North
+     - M5
+     - 40.956 to 42.732
+   * - ``evt_*``
+     - 6
+     - North
+     - M5
+     - 43.020 to 44.508
+   * - ``os_*``
+     - 44
+     - North
+     - M5
+     - 44.796 to 57.516
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 9
+     - North
+     - M5
+     - 57.852 to 60.204
+
+Port budgets
+------------
+
+Every budget of the top counts from the mean clock arrival at the registers
+of the port's clock, at each corner, and not from the ``clk`` pin. The
+top's port registers sit at that mean (sign-off reads them within 19.1 ps of
+it at SS). Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs load 10 fF
+(20 fF on ``trig_out``). Every minimum is 0 ps. In ``shift`` every clocked
+port has 4,000 ps outside at 100 MHz.
+
+.. list-table:: ``trg_top`` in ``func``
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - Port
+     - Clock
+     - Mean arrival it counts from
+     - Input delay
+     - Output delay
+   * - ``lane_data``, ``lane_valid``
+     - ``core_clk``
+     - ``core_clk`` registers
+     - 560 ps
+     -
+   * - ``trig_arm``, ``trig_qualify``
+     - ``core_clk``
+     - ``core_clk`` registers
+     - 810 ps
+     -
+   * - ``trig_out``
+     - ``core_clk``
+     - ``core_clk`` registers
+     -
+     - 810 ps
+   * - ``axi_phase``
+     - ``core_clk``
+     - ``core_clk`` registers
+     -
+     - 560 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - ``core_clk`` registers
+     - 560 ps
+     - 560 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - ``axi_clk`` registers
+     - 1,000 ps
+     - 1,000 ps
+
+The trigger interface has 810 ps outside on each side, because the timebase
+sits across the die and registers these signals late. That leaves 440 ps
+inside the top, which is why the ``trigger_io`` registers sit at the mean
+clock arrival within about 40 um of their pins. At SS, sign-off reads
++244.2 ps of slack from the ``trig_out`` register to the pin
+(``top-final-25``).
+
+``rst_n`` and ``axi_rst_n`` are asynchronous. The SDC bounds the path from
+each pin to its synchronizer to 1,250 ps and drops the hold check.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+
+The lane's budgets stand in its own SDC and are met inside the top. They also
+count from the mean arrival: 600 ps outside on ``lane_*`` (the top's 560 ps
+and 40 ps of feed wire), 750 ps on every other port, and a minimum input
+delay of -50 ps, which keeps the hold margin for the two levels' clock
+residual inside the partition. Flat timing across both levels
+(``make flat-timing``, ``top-final-25``) meets hold at FF on every lane input,
+the worst at +50.2 ps.
+
+Clock
+-----
 
 ``clk`` is the only clock input and runs at 800 MHz. The AXI clock
 ``axi_clk`` is made inside the top by a clock gate that passes every second
-``core_clk`` pulse, and it does not leave the block. Its rising edges are the
-``core_clk`` edges that end a cycle in which ``axi_phase`` is high. The
-``s_axi_*`` ports are timed against ``axi_clk``, and your AXI master must work
-on those edges only.
+``core_clk`` pulse, with its enable from a toggle register, and it does not
+leave the block. Its rising edges are ``core_clk`` edges, so the two clocks
+are synchronous. ``axi_phase`` is high in the ``core_clk`` cycle that ends at
+an ``axi_clk`` rising edge.
 
-Run the master on ``core_clk`` and use ``axi_phase`` directly as the enable of
-its AXI registers. The master then launches its outputs and samples
-the slave outputs at AXI edges only, and its outputs are held for the two core
-cycles of one AXI period. Time the master's paths to and from ``s_axi_*`` over
-two core cycles (a multicycle of 2 for setup and 1 for hold), with the
-``axi_phase`` enable as the written reason. At the pins of ``trg_top`` this
-gives the following windows, counted from the mean clock arrival.
+The insertion delay from the ``clk`` pin to the registers is large, and it
+changes by 232 ps between SS and FF. The table gives the mean arrival of each
+clock at its registers, which is the reference of the port budgets.
+
+.. list-table:: Mean clock arrival at the registers (sign-off, ``func``)
+   :header-rows: 1
+   :widths: 24 14 14 14 34
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+     - Sign-off key, run
+   * - ``trg_top``, ``core_clk``
+     - 610.9 ps
+     - 462.5 ps
+     - 378.5 ps
+     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``, ``top-final-25``
+   * - ``trg_top``, ``axi_clk``
+     - 657.4 ps
+     - 484.5 ps
+     - 384.2 ps
+     - ``clock_arrival_axi_clk_func_{SS,TT,FF}_ns``, ``top-final-25``
+   * - ``trg_lane``, ``core_clk``
+     - 235.0 ps
+     - 171.3 ps
+     - 135.8 ps
+     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``, ``lane-final-5``
+
+The lanes' port registers are balanced to the top's mean inside the block
+(``make port-arrival``, ``top-final-25``: -15.6 to +22.7 ps at SS and -13.6
+to +13.6 ps at FF, the top's own port registers -24.3 to +19.1 ps and -19.2
+to +18.8 ps). You balance the chip's registers that exchange data with the
+top's ports against the top's mean arrival, that is the ``clk`` pin plus
+610.9 ps at SS and 378.5 ps at FF, not against the ``clk`` pin. A chip tree
+that matches this only at SS leaves the difference of the two corners' figures
+in the port budgets at FF, where hold at the lane and trigger inputs counts
+from a 0 ps minimum. In ``shift`` the arrival is the same within 1 ps.
+
+Run the AXI master on ``core_clk`` and use ``axi_phase`` directly as the
+enable of its AXI registers. The master then launches its outputs and samples
+the slave's outputs at AXI edges only, and its outputs are held for the two
+core cycles of one AXI period. Time the master's paths to and from
+``s_axi_*`` over two core cycles (a multicycle of 2 for setup and 1 for hold),
+with the ``axi_phase`` enable as the written reason. At the pins this gives
+the following windows, counted from the mean arrival of the ``axi_clk``
+registers, which lies 46.5 ps after the ``core_clk`` mean at SS because of the
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -100,309 +373,206 @@ gives the following windows, counted from the mean clock arrival.
      - Valid at most 1,500 ps after an AXI edge, which leaves 1,000 ps to the
        master's register at the next AXI edge
    * - ``axi_phase``
-     - Valid at most 690 ps after each core edge, which leaves 560 ps to the
-       master's register at the next core edge
+     - Valid at most 690 ps after each core edge (counted from the
+       ``core_clk`` mean), which leaves 560 ps to the master's register at
+       the next core edge
 
-In ``shift`` the gate passes all pulses, ``axi_clk`` equals ``core_clk``, and
+In ``shift`` the gate passes every pulse, ``axi_clk`` equals ``core_clk``, and
 all flops shift at 100 MHz. While both resets are asserted the gate also
-passes all pulses. Each core edge is then an AXI edge and ``axi_phase`` is
+passes every pulse, each core edge is then an AXI edge and ``axi_phase`` is
 high in each cycle. Keep the master idle until ``axi_rst_n`` is released.
 During a reset of one domain alone, ``axi_clk`` and ``axi_phase`` keep running
 in phase.
 
-Reset sequencing
-----------------
+Power
+-----
+
+Power is the sign-off command's figure at TT in ``func``, with the activity
+of the testbench's sustained workload (``test=workload``, valid on all eight
+lanes in every cycle). The activity comes from a simulation without cell
+delays, so glitch power is left out. The top's analysis counts each lane with
+the power of the lane's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Item
+     - Power
+     - Sign-off key, run
+   * - ``trg_lane``, one instance
+     - 28.69 mW
+     - ``power_mw``, ``lane-final-5``
+   * - of which the five SRAM macros
+     - 23.40 mW
+     - ``macro_power_mw``, ``lane-final-5``
+   * - Eight lanes
+     - 229.54 mW
+     - ``macro_power_mw``, ``top-final-25``
+   * - Top's own logic (clock 6.05, sequential 5.61, combinational 1.28 mW)
+     - 12.94 mW
+     - ``internal_power_mw`` + ``switching_power_mw`` + ``leakage_power_mw``,
+       ``top-final-25``
+   * - ``trg_top`` in all
+     - 242.48 mW
+     - ``power_mw``, ``top-final-25``
+
+The SRAM power comes from the macros' abstract, typical-only Liberty, and it
+is 187.2 mW of the 242.48 mW, so every power and IR figure here is an
+estimate.
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside a lane and
+2.0% in the top, and the drops of the two levels add. Sign-off analyses each
+rail with the supply held ideal at the level's supply pins.
+
+.. list-table:: Static IR drop (estimates)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - ``trg_top`` (limit 2.0%)
+     - 0.50% (3.49 mV)
+     - 0.46% (3.22 mV)
+     - ``top-final-25``, each lane at 28.69 mW
+   * - ``trg_lane`` (limit 1.0%)
+     - 0.42% (2.93 mV)
+     - 0.43% (3.02 mV)
+     - ``lane-final-5``
+   * - Sum of the levels
+     - 0.92%
+     - 0.89%
+     -
+
+The top's supply pins are its M8 and M9 straps (``flow/trg_top/pdn.tcl``).
+Each rail has 33 vertical M9 straps, 1.6 um wide at a 21.6 um pitch and
+running from y = 1.071 to 213.309 um, with VDD at x = 9.528 + 21.6 k um and
+VSS at x = 6.328 + 21.6 k um (left edges, k = 0 to 32). Each rail also has 20
+horizontal M8 straps, 1.6 um wide at a 10.8 um pitch from x = 1.728 to
+714.69 um, with VDD at y = 6.18 + 10.8 k um and VSS at y = 2.98 + 10.8 k um
+(lower edges, k = 0 to 19). The LEF obstructs M7, M8 and M9 over the whole
+core, so the chip's grid reaches the block from the Pad layer through V9 onto
+the M9 straps. It must tie every one of the 33 straps of each rail, because
+the IR figures above hold the supply ideal at all of them, and the chip's own
+drop up to the straps adds to the sum of the levels.
+
+Reset sequence
+--------------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
-asynchronous and active low, and you can assert and release them at any time
-relative to ``clk``. Each passes a two-flop synchronizer on ``core_clk`` inside
-the top and then acts as a synchronous reset. ``clk`` must therefore run while
-a reset is asserted. Hold each reset for at least four core cycles of running
-clock.
+asynchronous and active low, and you can assert and release them at any
+edge. Each passes a two-flop synchronizer on ``core_clk`` inside the top and
+then acts as a synchronous reset, so ``clk`` must run while a reset is
+asserted. Hold each reset for at least four core cycles of running clock.
 
-At power-up, start ``clk`` and assert both resets together. The top aligns the
-release of its AXI domain to the start of an AXI period, one period after the
-divider starts, so ``axi_rst_n`` needs no alignment at the pin.
+At power-up, start ``clk`` and assert both resets together. The top releases
+its AXI domain at the start of an AXI period, one period after the divider
+starts, so ``axi_rst_n`` needs no alignment at the pin. In the four-state
+simulation of the final netlists (``make xcheck``, ``top-final-25`` and
+``lane-final-5``), ``trig_out``, ``axi_phase`` and the five AXI valid and
+ready outputs are known in all 100 simulated cycles after a four-cycle reset
+from power-up.
 
-Either reset can later be asserted alone in mid-traffic. What each one does at
-the ports, and what the first access after it sees, is listed in *Kampot-TRG
-interface*, section "Clocks and resets". A few consequences matter for the chip
-software:
+Either reset can later be asserted alone in mid-traffic. What each one does
+at the ports, and what the first access after it sees, is listed in
+*Kampot-TRG interface*, section "Clocks and resets". For the chip software:
 
 * The lanes leave a core reset two cycles after the top. An access sent early
-  waits for the slave's READY, and you need no delay of your own.
-* A core reset clears all registers held in flops, including patterns,
+  waits for the slave's READY.
+* A core reset clears every register held in flops, including patterns,
   thresholds, deskew, the global table and the timestamp. The transition
-  tables and capture contents are held in SRAM and are kept. Only the
-  register configuration must be written again before arming.
+  tables and capture contents are held in SRAM and are kept.
 * After power-up the SRAM rows are undefined until written. Write the
   transition tables before arming a lane.
 * Each lane must lock again after a core reset before its hits and records
   are valid.
 
-Pins
+The registers are listed in *Kampot-TRG interface*, section "Register map",
+and the outcome of accesses that meet on one address or resource in section
+"Where requests meet".
+
+Scan
 ----
 
-Lane n of the front end connects to the south edge of the top directly below
-partition n, and lane 0 is at the west. Each top lane pin is dropped straight
-below the partition pin that it feeds, on the same layer. Within a lane the
-data bits run in ascending order from west to east, and ``lane_valid`` sits at
-the east end. All pins of the lane and the other pins of the top are on M5.
-The exact position of each pin is given by the LEF of its level.
-
-.. list-table:: Pins of ``trg_top``
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Edge
-     - Ports
-     - Order
-   * - South
-     - ``lane_data[639:0]``, ``lane_valid[7:0]``
-     - Eight groups, lane 0 at the west. Group n holds
-       ``lane_data[80n+79:80n]`` and then ``lane_valid[n]``, directly below
-       the lane pins of partition n.
-   * - North, above each partition
-     - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
-     - Above partition n, in the order chosen by the pin placer
-   * - North, centre
-     - ``clk``
-     - On the M5 track nearest the centre of the edge
-   * - North, centre
-     - ``rst_n``, ``axi_rst_n``, ``s_axi_*``, ``trig_out``, ``trig_arm``,
-       ``trig_qualify``, ``axi_phase``, ``scan_en``, ``scan_in[35:32]``,
-       ``scan_out[35:32]``
-     - Within 40 um on either side of the centre, in the order chosen by the
-       pin placer
-
-.. list-table:: Pins of ``trg_lane``
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Edge
-     - Ports
-     - Order
-   * - South
-     - ``lane_data[0]`` to ``lane_data[79]``, then ``lane_valid``
-     - From west to east, east of the capture macro
-   * - North, west of ``clk``
-     - ``cfg_req_valid``, ``cfg_req_write``, ``cfg_req_addr``,
-       ``cfg_req_wdata``, ``cfg_rsp_valid``, ``cfg_rsp_error``,
-       ``cfg_rsp_rdata``, ``rst_n``
-     - In that order from the west edge to the centre
-   * - North, centre
-     - ``clk``
-     - At the centre of the edge
-   * - North, east of ``clk``
-     - ``glb_*``, ``evt_*``, ``os_valid``, ``os_slot``, ``os_link``,
-       ``os_lane``, ``os_preset``, ``os_tag``, ``scan_en``, ``scan_in[0]`` to
-       ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
-     - In that order from the centre to the table macro column
-
-.. list-table:: Pin counts
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Group
-     - Pins
-     - Stretch
-     - Mean spacing
-   * - ``trg_top`` lane word, per lane
-     - 81
-     - 59 um
-     - 0.74 um
-   * - ``trg_top`` north centre
-     - 134
-     - 80 um
-     - 0.60 um
-   * - ``trg_lane`` south
-     - 81
-     - 59 um
-     - 0.74 um
-   * - ``trg_lane`` north, west half
-     - 81
-     - 38 um
-     - 0.47 um
-   * - ``trg_lane`` north, east half, two slots
-     - 66
-     - 19 um
-     - 0.30 um
-
-Buses are placed in ascending bit order from west to east, and ``glb_*`` and
-``evt_*`` in order of their names. The stretches follow from the 79.92 um
-lane width, a 1 um clearance at corners and beside ``clk``, and a 2 um halo
-beside each macro. The east half of the lane north edge carries 64 pins plus
-one ``evt_hits`` pin per slot, so six slots would give 70 at a mean spacing of
-0.28 um. Every stretch leaves at least five M5 tracks (48 nm pitch) per pin.
-
-Port budgets
-------------
-
-All budgets count from the mean clock arrival at the registers, at both
-levels. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs load 10 fF
-(20 fF on ``trig_*``). The top budgets are the specification's limits. In
-``shift`` all ports of both levels have 4.0 ns.
-
-.. list-table:: ``trg_top`` in ``func``
-   :header-rows: 1
-   :widths: 34 14 18 18 16
-
-   * - Port
-     - Clock
-     - Input delay
-     - Output delay
-     - Minimum
-   * - ``lane_data``, ``lane_valid``
-     - ``core_clk``
-     - 560 ps
-     -
-     - 0 ps
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - 1,000 ps
-     - 1,000 ps
-     - 0 ps
-   * - ``trig_arm``, ``trig_qualify``
-     - ``core_clk``
-     - 810 ps
-     -
-     - 0 ps
-   * - ``trig_out``
-     - ``core_clk``
-     -
-     - 810 ps
-     - 0 ps
-   * - ``axi_phase``
-     - ``core_clk``
-     -
-     - 560 ps
-     - 0 ps
-   * - ``scan_in``, ``scan_out``
-     - ``core_clk``
-     - 560 ps
-     - 560 ps
-     - 0 ps
-
-``rst_n`` and ``axi_rst_n`` are asynchronous and have no input delay. The SDC
-bounds the path from each of them to its synchronizer to one core period.
-``scan_en`` is held at 0 in ``func``.
-
-The partition budgets are a choice of the project and are set in the SDC of
-the lane. All ports but ``clk`` and ``scan_en`` are registered next to their
-pins on both sides of the boundary.
-
-.. list-table:: ``trg_lane`` in ``func``
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Port
-     - Maximum
-     - Minimum
-     - Share of the period
-   * - ``lane_data``, ``lane_valid`` inputs
-     - 600 ps
-     - -50 ps
-     - 48%
-   * - Other inputs
-     - 750 ps
-     - -50 ps
-     - 60%
-   * - Outputs
-     - 750 ps
-     - 0 ps
-     - 60%
-
-The 600 ps on the lane inputs is the 560 ps at the top pins plus 40 ps for the
-feed wire up to the partition pin. The -50 ps minimum puts the hold margin for
-the difference between the clock arrivals of the two levels inside the
-partition, because the feed has no rows for hold buffers. The sign-off command
-times the top against the lane's Liberty view and does not judge whether the
-budgets of the two levels match. The flat timing script of the project covers
-that at SS and FF. It is planned for sign-off and has not been run.
-
-SRAM macros
------------
-
-Each lane holds five macros from the installed ASAP7 kit, behind the wrappers
-``sram_128x64`` and ``sram_256x128``. The flow reads their LEF and Liberty
-views where the kit installs them, in ``$FLOW_HOME/platforms/asap7/lef`` and
-``$FLOW_HOME/platforms/asap7/lib/NLDM``, and does not copy them.
+Scan is full, with 36 chains at the top's pins. Chains 4n to 4n+3 run through
+lane n and chains 32 to 35 through the top's own logic. Shift runs at
+100 MHz with ``scan_en`` held at 1, which opens every clock gate through its
+test enable and makes ``axi_clk`` equal to ``core_clk``. The ASAP7 scan flop
+has only an inverted output, so some chains invert from ``scan_in`` to
+``scan_out``. The lengths below are traced from the final netlists, and every
+chain shifted with no mismatch (``make scan-shift``, ``top-final-25`` with
+``lane-final-5``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 10 18 26 16
+   :widths: 34 22 22 22
 
-   * - Macro
-     - Per lane
-     - In all
-     - LEF size
-     - Use
-     - Power for IR
-   * - ``fakeram7_128x64``
-     - 4
-     - 32
-     - 16.72 by 21.6 um
-     - Transition table, one arc per macro
-     - 2 mW
-   * - ``fakeram_256x128``
-     - 1
-     - 8
-     - 16.72 by 84.0 um
-     - Capture ring
-     - 4 mW
+   * - Chains
+     - Flops
+     - Inverting
+     - Pins
+   * - 4n, 4n+2 (lane n)
+     - 650 each
+     - No
+     - North, above lane n
+   * - 4n+1, 4n+3 (lane n)
+     - 651 each
+     - Yes
+     - North, above lane n
+   * - 32, 33, 34, 35 (top)
+     - 1,805, 1,808, 1,805, 1,806
+     - 32 and 34
+     - North, see "Pins"
 
-All signal pins of both macros are on one edge, on M4. The capture macro is
-placed mirrored (MY) on the west edge of the lane and the table macros in R0 on
-the east edge, so that their pins face the core. Their clock pins are on the
-register tree of the lane.
+The longest chain takes 1,808 shift cycles (18.08 us at 100 MHz) to load.
 
-The memory release withdraws ``fakeram7_64x256``, the shape that the first
-architecture used for the transition table. The build removes it from the
-macro set that it takes from the kit, and a check of the project fails on any
-netlist that contains it.
+Top Liberty against flat timing
+-------------------------------
 
-The kit's simulation views cannot verify the design. The 128x64 ships an empty
-stub, and the 256x128 model ORs each write into the row. The project has its
-own overwrite model of each macro in ``rtl/models/``, used in RTL and netlist
-simulation, in which rows not written since power-up read as undefined.
+The top's Liberty arcs against flat timing at SS and FF are compared on the
+release run, and its figures go in the table below. The comparison has not
+been run on ``top-final-25``.
 
-Estimates
----------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Worst port path through ``trg_top_*.lib``
+     - Same path in flat timing
+     - Run
+   * - SS
+     - Not run
+     - Not run
+     - Release run
+   * - FF
+     - Not run
+     - Not run
+     - Release run
+
+Estimates and known limitations
+-------------------------------
 
 The ``fakeram`` views are abstract. Their Liberty has one timing view at
-0.7 V and 25 C with fixed figures (218 ps clock to output, 50 ps setup and
-hold) that stand for all corners, the LEF has pins and obstructions only, and
-the power of each macro for IR is a fixed figure. The figures below rest on
-these views and are reported as estimates. The lane has been placed (run
-``lane-place``), and its figures after placement are given. No level has
-been routed or has reached sign-off.
+0.7 V and 25 C (218 ps clock to output, 50 ps setup and hold) that stands for
+every corner and is derated by 10%, the LEF has pins and obstructions only,
+and their power is what that Liberty states. These figures rest on them and
+are estimates:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 45 20
+* setup and hold at SS and FF of paths to and from the macros, including the
+  lane's transition loop, and the Liberty views of both levels, which contain
+  them
+* the power and static IR drop of both levels
+* DRC and LVS of the GDS, whose macro cells are empty
 
-   * - Figure
-     - Why it is an estimate
-     - Status
-   * - Setup and hold slack of paths to and from the macros at SS and FF,
-       including the transition loop
-     - One typical view with a 10% derate in place of corner views
-     - Placed lane at SS with ideal clocks: worst setup slack +200.2 ps,
-       transition loop +402.2 ps. Hold and FF not run.
-   * - Timing views of ``trg_lane`` and ``trg_top``, and flat timing across
-       the levels
-     - They contain the macro paths above
-     - Lane views built from the placed lane. Top views and flat timing not
-       run.
-   * - Static IR drop of both levels
-     - Fixed macro power of 2 mW and 4 mW
-     - Not run
-   * - Power of both levels
-     - Macro energy and leakage from the one abstract Liberty view
-     - Not run
-   * - Lane outline and utilization
-     - LEF footprints of the abstract macros
-     - 79.92 by 159.84 um, 53.4% after placement
-   * - DRC and LVS of the GDS
-     - Empty macro cells, so the macro interiors are not checked
-     - Not run
+The other limitations that concern you:
+
+* The netlist and GDS of ``top-final-25`` contain 3,820 ``HB4xp67`` delay
+  cells, which the platform's dont_use list bars. The top's hold repair
+  sessions before routing placed them, and sign-off passes with them. The
+  flow now sets that list in every repair session, and the release run will
+  hold none (*Kampot-TRG design review*, R19).
+* The latency from a global sequencer transition to its global flags at a
+  lane's events is not specified, and no test depends on it.

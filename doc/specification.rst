@@ -87,7 +87,7 @@ listed in *Kampot-TRG integration notes*, section "Port budgets".
      - 3% per rail over both levels
    * - Size
      - About 208,000 placed instances and 40 SRAM macros, as planned (see
-       "Size and cell ceilings" for the placed lane)
+       "Size and cell ceilings" for both levels as built)
 
 Lane partition
 --------------
@@ -149,31 +149,15 @@ from a 25-symbol history at programmed offsets of the matched window, and a
 Slot count and lane size
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``PATTERN_SLOTS`` is set to 2 in ``trg_pkg``. The lane synthesized to 41,231
-cells at four slots and to 31,619 at two, and 2 is the accepted value nearest
-the estimate of 24,000. Placed at two slots, the lane holds 31,808 instances
-(30,050 cells, 1,753 taps and 5 macros). That is still 33% above the
-estimate, because the aligner and the decoder are larger than planned.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Part of the placed lane at two slots
-     - Instances
-   * - ``lane_aligner``
-     - 7,004
-   * - ``lane_decoder`` with the descrambler
-     - 5,089
-   * - ``os_matcher``, about 3,200 fixed and 2,900 per slot
-     - about 9,000
-   * - Sequencer, capture, registers, timestamp, taps and macros
-     - about 10,700
-   * - Total
-     - 31,808
-
-Each slot added costs about 2,900 instances, or 9% of the lane. Six slots
-would give about 43,400 placed instances.
+``PATTERN_SLOTS`` is set to 2 in ``trg_pkg``. At one commit the lane
+synthesized to 41,231 cells at four slots and to 31,619 at two (runs
+``lane-slots4-place`` and ``lane-slots2-synth``), and 2 is the accepted value
+nearest the estimate of 24,000. Each slot costs about 4,800 synthesized
+cells. Most of it is in the matcher, whose compare array grows by 160 masked
+compares per slot, and in ``lane_regs``, which holds each slot's pattern and
+mask in flops (``lane_regs`` synthesized to 6,322 cells at four slots and
+4,380 at two). At that rate six slots would synthesize to about 51,000 cells.
+The lane as built is counted by unit under "Size and cell ceilings".
 
 Lane sequencer and transition loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,12 +741,139 @@ Size and cell ceilings
 
 Eight lanes of about 24,000 instances and 16,000 of the top's own give the
 planned 208,000 placed instances, with five macros per lane and 40 in all.
-With the placed lane at two slots (31,808 instances) and the top's own still
-at its estimate, the block holds about 270,000. The sign-off limits carry
-twice each estimate as the planned size, 48,000 cells per lane and 32,000 in
-the top. The size check of the sign-off command fails a synthesized netlist
-above 1.5 times that figure, 72,000 cells in a lane, and the lane synthesizes
-to 31,619 cells at two slots.
+Both levels are larger. The tables count each unit's cells in the
+synthesized netlist (``1_2_yosys.v``) and in the placed database
+(``3_place.odb``) of the signed-off runs, with ``scripts/unit_cells.tcl``. A
+cell whose name carries a unit (``u_aligner/``,
+``gen_lane[0].u_lane_gather/``, ``u_global_sequencer.``) is counted with that
+unit. Synthesis flattens the top's units, so most of their combinational
+cells carry no name, and placement adds port and repair buffers. A cell
+without a unit in its name is therefore counted with the unit that most of
+its loads belong to, or with its driver's where it drives only ports. What
+neither rule places in a unit stays with the level itself: the lane's port
+registers, and the top's buffers on the lane and scan feeds into the
+partitions. The script prints each unit's count with the cells that it placed
+by name and by load, then the taps, macros and partitions.
+
+.. list-table:: ``trg_lane`` at two slots (run ``lane-final-5``)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Synthesized cells
+     - Placed cells
+   * - ``lane_aligner``
+     - 7,639
+     - 7,119
+   * - ``lane_decoder`` with the descrambler
+     - 5,430
+     - 5,094
+   * - ``os_matcher``
+     - 10,134
+     - 9,588
+   * - ``lane_sequencer``
+     - 2,282
+     - 2,213
+   * - ``capture_buffer``
+     - 1,232
+     - 1,221
+   * - ``lane_regs``
+     - 4,380
+     - 4,216
+   * - ``lane_timestamp``
+     - 275
+     - 252
+   * - ``trg_lane`` itself, port registers and buffers
+     - 338
+     - 484
+   * - Cells
+     - 31,710
+     - 30,187
+   * - Taps
+     -
+     - 1,735
+   * - SRAM macros
+     - 5
+     - 5
+   * - Instances, against the estimate of 24,000
+     - 31,715
+     - 31,927
+
+.. list-table:: Top's own logic (run ``top-final-25``, placement of ``top-final-18``)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Synthesized cells
+     - Placed cells
+   * - ``lane_gather``, eight slices
+     - 14,551
+     - 14,973
+   * - ``global_sequencer``
+     - 9,036
+     - 8,817
+   * - ``xlane_compare``
+     - 7,072
+     - 7,062
+   * - ``cfg_hub``
+     - 1,713
+     - 1,816
+   * - ``axi_slave``
+     - 450
+     - 462
+   * - ``trigger_io``
+     - 210
+     - 197
+   * - ``timestamp``
+     - 182
+     - 180
+   * - ``clock_reset``
+     - 18
+     - 19
+   * - ``trg_top`` itself, feed buffers into the partitions
+     - 8
+     - 804
+   * - Cells
+     - 33,240
+     - 34,330
+   * - Taps
+     -
+     - 3,096
+   * - Instances, against the estimate of 16,000
+     - 33,240
+     - 37,426
+
+The placed counts differ from the synthesized ones because placement takes
+out synthesis's buffers (3,073 in the lane and 2,283 in the top) and then
+buffers the ports, long wires and slew again. Placed, the block holds 8 by 31,927 and 37,426, which is 292,842
+instances with the 40 macros. After the clock tree and hold repair the final
+databases hold 34,999 cells per lane and 40,032 in the top, taps and macros
+aside.
+
+The lane is 32% above its estimate at the smallest accepted slot count. The
+aligner and the decoder are larger than planned, because the block-sync
+gearbox selects among 130 bit offsets and the descrambler advances its state
+by a variable number of bytes in every cycle. The matcher is the largest
+unit even at two slots, and ``lane_regs`` holds the patterns, masks and
+thresholds in flops.
+
+The top's own logic is more than twice its estimate, and three units make
+up about 90% of it. The eight gather slices hold 4,040 flops (505 a lane): the receive
+registers and up to eight cycles of deskew of each lane's flags, hits and
+ordered-set record, whose 16-bit tag came after the estimate (review
+finding R15). The global sequencer holds 2,004
+flops, 1,728 of them the arc table, and about 7,000 combinational cells for
+the arc evaluation, the consumption of held pulses (R14) and the table read
+ahead for the next state of each of the four arcs (section "Global
+sequencer"). The cross-lane compare holds 610 flops, three records a lane,
+and about 6,500 combinational cells that pair records by their tags.
+
+The sign-off limits carry twice each estimate as the planned size, 48,000
+cells per lane and 32,000 in the top, and the size check of the sign-off
+command fails a synthesized netlist above 1.5 times that figure. It counts
+cells with buffers and ties aside: 28,631 in the lane against 72,000 and
+30,948 in the top against 48,000 (runs ``lane-final-5`` and
+``top-final-25``).
 
 Project checks
 --------------
