@@ -313,3 +313,78 @@ of the fast corner alone (``6_report_fast.log``). Run ``top-eco-26`` ran the
 new steps on ``top-final-25``'s routed database, which sign-off had passed:
 SS alone read setup +8.90 ps and hold +5.30 ps, FF alone hold +5.05 ps,
 and neither step changed a cell.
+
+Clock gates on the register tree
+--------------------------------
+
+The tree step moved each clock gate to a leaf of the register tree and fed
+from the partitions' trunk every gate whose branch still landed more than
+15 ps late (67 of 73), so the gated registers' clock paths parted from the
+free-running registers' at the clock port. About 600 ps of insertion at SS
+was then not common, and the 5% derates cost each check between them about
+a tenth of it, which the balance offset by aiming the gated branches 40 ps
+late (``CLOCK_GATE_BIAS``).
+
+One attempt, ``top-gates``, on the same placement and stages as ``top-s1c``.
+The tree builder cannot balance through the gates: counting their insertion
+delays (the tree command without ``-no_insertion_delay``) added 75 delay
+buffers, moved the free-running registers from 396.1 to 668.0 ps at SS,
+left the gated branches at 636.5 to 934.6 ps, and found no clock path for
+the 95 AXI registers (CTS-0179). ``clock_taps.tcl`` now groups the gates
+with their neighbours (at most 8 within 20 um, 12 groups) and hangs each
+group's tap buffer on the register-tree node within 100 um whose arrival,
+with the tap, the gate and its branch, lands the group's registers at the
+free-running mean (at most two taps on a tree net), with delay buffers ahead
+of a tap for the rest. The balance on the global route trims each group's
+delay chain, and ``CLOCK_GATE_BIAS`` becomes 15 ps by the same rule (a
+tenth of the unshared path's mean over SS and FF). The trunk feeds (67 feed
+buffers, 2 branch buffers and 137 delay buffers) give way to 12 taps and 17
+delay buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after the four hold steps
+     - ``top-s1c`` (trunk feeds, bias 40)
+     - ``top-gates`` (taps on the tree, bias 15)
+   * - Setup at SS
+     - +0.12 ps
+     - +0.66 ps
+   * - Hold at SS, FF, both corners, shift
+     - +5.51, +5.02, +5.00, +5.00 ps
+     - +5.86, +5.02, +5.01, +5.01 ps
+   * - Hold before the repair on the global route (core, FF, shift)
+     - -91.70, -31.53, -104.04 ps
+     - -6.08, +3.58, -30.81 ps
+   * - Hold buffers on the global route
+     - 853
+     - 319
+   * - Tree's hold step, end (hold, setup)
+     - -19.88 ps, -1.08 ps
+     - +9.78 ps, +1.03 ps
+   * - Cells after the last step
+     - 41,561
+     - 40,332
+   * - Global route overflow
+     - 0
+     - 0
+   * - Partitions' registers from the top's mean, SS
+     - -9.4 to -1.5 ps
+     - -6.3 to +5.9 ps
+   * - Same, FF
+     - -8.0 to +0.4 ps
+     - -9.6 to +6.1 ps
+   * - Clock path shared with the free-running registers, mean over the gates (SS, FF)
+     - 45.3, 24.8 ps (none for 67 gates)
+     - 428.6, 231.4 ps
+   * - Gated minus free-running mean arrival (SS, FF)
+     - +50.9, +11.0 ps
+     - +19.4, +0.7 ps
+
+Hold, setup and the port registers' window hold, so the tree is adopted
+(commit after c5054f9). It has not been through detailed routing, the ECO
+or sign-off. Both builds still add over 4,000 hold buffers right after the
+tree, mostly on scan inputs of the global sequencer's arc registers, where
+hops between groups hung on different tree nodes part high in the tree.
+The clean run started before this change, so its top is built again from
+the tree stage at the commit that carries it.

@@ -3,8 +3,10 @@
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Leave out the insertion delays: the tree builder would pad the clock gates' branches with
-# delay buffers. The gates and partitions are hung on the register tree after it is built.
+# Leave out the insertion delays. With them, on top-s1's placement, the tree builder added 75 delay
+# buffers, took the free-running registers from 396.1 to 668.0 ps at SS, and still left the gated
+# branches from 636.5 to 934.6 ps. The gates and partitions are hung on the register tree after it
+# is built (clock_taps.tcl).
 # Leaf clusters of at most 10 sinks within 20 um: with the builder's own sizes the free-running
 # registers spread over 301 to 341 ps at FF (5th to 95th percentile) and the global sequencer's
 # table-read registers up to 356.5 ps, which set hold against setup there; with these, 313 to 333
@@ -27,8 +29,11 @@ export CLOCK_TAP_DELAY_CELL = BUFx4_ASAP7_75t_R
 # difference is about half the RVT one's, so that a partition's offsets at both corners can meet
 export CLOCK_TAP_TRIM_CELL = BUFx4_ASAP7_75t_SL
 # Gated branches aim this many ps (mean of SS and FF) after the free-running registers on the global
-# route (retap_route.tcl), to offset the derates on their clock paths, which part at the clock port
-export CLOCK_GATE_BIAS = 40
+# route (retap_route.tcl), to offset the derates on the clock path that they do not share with them.
+# That is about a tenth of the unshared path's mean over SS and FF, which on top-s1's global route
+# was 644 and 336 ps with the gates fed from the trunk, and 225 and 114 ps with the gate taps on
+# the register tree.
+export CLOCK_GATE_BIAS = 15
 export CLOCK_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 30
 export CLOCK_TAP_PASSES = 12
@@ -42,11 +47,16 @@ export CLOCK_TAP_PASSES = 12
 export CLOCK_TAP_LEAD = -10
 export CLOCK_TAP_BIAS = 12
 export CLOCK_ROOT_MAX_DELAYS = 10
-# Clock gates take their feed from the register tree within this distance (um). At 40 um the
+# Clock gate taps take their feed from the register tree within this distance (um). At 40 um the
 # gated branches' means spread from 332 to 489 ps at SS against a free-running mean of 378 ps
 # (run top-final-4), and scan paths between the branches took 7,033 hold buffers, most of them
 # around the global sequencer, where global routing then overflowed.
 export CLOCK_GATE_RADIUS = 100
+# Neighbouring gates share a tap buffer: at most this many within this span (um) of the first
+export CLOCK_GATE_GROUP_SIZE = 8
+export CLOCK_GATE_GROUP_SPAN = 20
+# Taps on one net of the register tree, so that their wires do not slow one subtree
+export CLOCK_GATE_TAPS_PER_NET = 2
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)

@@ -1,11 +1,13 @@
 # Clock gate and partition taps
 
-# The tree builder puts the clock gates and the partitions on a tree of their
-# own, which reached them about 200 ps after the registers at the fast corner.
-# The gates are moved to the register tree's leaves, and those whose branches
-# still land late are fed from the partitions' trunk. The partitions hang on a
-# trunk of their own along the band, each through a tap with delay buffers
-# that line its registers up with the top's mean arrival.
+# The tree builder puts each clock gate on a leaf of the register tree, and the
+# gate and its branch's buffers then bring its registers well after the
+# free-running ones. Neighbouring gates are grouped behind a tap buffer, and
+# each tap hangs on the register tree's buffer output whose arrival, with the
+# tap, the gate and its branch, lands the group's registers at the free-running
+# mean. The gated registers so share the register tree down to that buffer. The
+# partitions hang on a trunk of their own along the band, each through a tap
+# with delay buffers that line its registers up with the top's mean arrival.
 
 # The flow sources this inside a procedure, so what the procedures share lives in the global namespace
 set ::block [ord::get_db_block]
@@ -65,6 +67,23 @@ proc arrival {pin_name min_max} {
   return [get_property [get_pins $pin_name] arrival_${min_max}_rise]
 }
 
+# Place a buffer of the trunk or a tap and join its input and output nets
+proc add_clock_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
 # Registers on the free-running tree, with their clock pins
 set ::free_nets {}
 set flops {}
@@ -79,30 +98,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock_taps: [llength $flops] registers on the free-running tree"
 set ::free_pins [lmap entry $flops {string cat [[lindex $entry 0] getName] /CLK}]
-
-# Move each clock gate to the leaf net of its nearest free-running register
-set gates 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  lassign [location $pin] pin_x pin_y
-  set best -1
-  foreach entry $flops {
-    lassign $entry flop x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set nearest $flop
-    }
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  $pin disconnect
-  $pin connect $leaf
-  incr gates
-}
-puts "clock_taps: $gates clock gates moved to register leaves"
 
 # Registers behind a clock gate, through its branch's buffers
 proc gated_clock_pins {net} {
@@ -139,7 +134,7 @@ proc tree_feeds {} {
   global block
   set feeds {}
   foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clock_gate_tap_* [$inst getName]]} {
       continue
     }
     set output [output_of $inst]
@@ -153,47 +148,120 @@ proc tree_feeds {} {
   return $feeds
 }
 
-# Feed each gate from a nearby tree buffer that brings its registers nearest the free-running mean
-estimate_parasitics -placement
-set free_mean [mean_arrival [lmap entry $flops {string cat [[lindex $entry 0] getName] /CLK}] max]
-set feeds [tree_feeds]
-set radius [expr {$::env(CLOCK_GATE_RADIUS) * $dbu}]
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  set branch [expr {[mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max] - [arrival "[$inst getName]/CLK" max]}]
-  set wanted [expr {$free_mean - $branch}]
-  lassign [location $pin] pin_x pin_y
-  set best -1
-  foreach entry $feeds {
-    lassign $entry net feed_arrival x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $radius} {
-      continue
-    }
-    set error [expr {abs($feed_arrival - $wanted)}]
-    if {$best < 0 || $error < $best} {
-      set best $error
-      set feed $net
-    }
-  }
-  if {$best >= 0} {
-    $pin disconnect
-    $pin connect $feed
-  }
-}
-estimate_parasitics -placement
-set gated {}
+# Gates with their registers and the place of their clock pins
+set gates {}
 foreach inst [$block getInsts] {
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lappend gated [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max]
+    lappend gates [list $inst [gated_clock_pins [[$inst findITerm GCLK] getNet]] {*}[location [$inst findITerm CLK]]]
   }
 }
-set gated [lsort -real $gated]
-set off_mean [llength [lmap mean $gated {expr {abs($mean - $free_mean) > 30 ? $mean : [continue]}}]]
-puts [format "clock_taps: free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off" $free_mean [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated]]
+set branches {}
+foreach entry $gates {
+  lassign $entry inst pins
+  lappend branches [expr {[mean_arrival $pins max] - [arrival "[$inst getName]/CLK" max]}]
+}
+set branches [lsort -real $branches]
+puts [format "clock_taps: %d clock gates, %.1f to %.1f ps slow from the gate's clock pin to its registers' mean" [llength $gates] [lindex $branches 0] [lindex $branches end]]
+
+# Group neighbouring gates, sweeping from the west: the nearest ones within
+# CLOCK_GATE_GROUP_SPAN um of the first gate left, at most CLOCK_GATE_GROUP_SIZE
+set span [expr {$::env(CLOCK_GATE_GROUP_SPAN) * $dbu}]
+set left [lsort -integer -index 2 $gates]
+set groups {}
+while {[llength $left] > 0} {
+  lassign [lindex $left 0] seed pins seed_x seed_y
+  set near {}
+  foreach entry $left {
+    lassign $entry inst pins x y
+    set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+    if {$distance <= $span} {
+      lappend near [list $distance $entry]
+    }
+  }
+  set near [lrange [lsort -real -index 0 $near] 0 [expr {$::env(CLOCK_GATE_GROUP_SIZE) - 1}]]
+  set members [lmap item $near {lindex $item 1}]
+  lappend groups $members
+  set taken [lmap member $members {[lindex $member 0] getName}]
+  set left [lmap entry $left {expr {[[lindex $entry 0] getName] in $taken ? [continue] : $entry}}]
+}
+
+proc group_pins {members} {
+  set pins {}
+  foreach member $members {
+    lappend pins {*}[lindex $member 1]
+  }
+  return $pins
+}
+
+# Drive each group from a tap buffer at its centre, fed for now from its first gate's leaf
+set gate_taps {}
+foreach members $groups {
+  set x [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / double([llength $members])}]
+  set leaf [[[lindex $members 0 0] findITerm CLK] getNet]
+  set tap [add_clock_buffer "clock_gate_tap_[llength $gate_taps]" $::env(CLOCK_TAP_CELL) $x $y $leaf]
+  foreach member $members {
+    set pin [[lindex $member 0] findITerm CLK]
+    $pin disconnect
+    $pin connect [output_net $tap]
+  }
+  lappend gate_taps [list $tap $members 0]
+}
+puts "clock_taps: [llength $gates] clock gates in [llength $gate_taps] groups of at most $::env(CLOCK_GATE_GROUP_SIZE) within $::env(CLOCK_GATE_GROUP_SPAN) um"
+
+# Hang each tap on the latest buffer output of the register tree within
+# CLOCK_GATE_RADIUS um that lands its group's registers no more than half a
+# delay step after the free-running mean, at most CLOCK_GATE_TAPS_PER_NET taps
+# on a net. Delay buffers ahead of the tap make up the rest below. With each
+# gate fed straight from the tree's buffers, the free-running mean moved from
+# 396.1 to 430.5 ps under the gates' load, so the gates share a few taps and
+# the taps are spread over several nets.
+estimate_parasitics -placement
+set mean_free [free_mean]
+set feeds [tree_feeds]
+set radius [expr {$::env(CLOCK_GATE_RADIUS) * $dbu}]
+set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
+set used [dict create]
+foreach entry $gate_taps {
+  lassign $entry tap members
+  set input [$tap findITerm A]
+  set depth [expr {[mean_arrival [group_pins $members] max] - [arrival "[$tap getName]/A" max]}]
+  set wanted [expr {$mean_free - $depth}]
+  lassign [location $input] tap_x tap_y
+  set best ""
+  set earliest ""
+  foreach feed $feeds {
+    lassign $feed net feed_arrival x y
+    if {abs($x - $tap_x) + abs($y - $tap_y) > $radius} {
+      continue
+    }
+    if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= $::env(CLOCK_GATE_TAPS_PER_NET)} {
+      continue
+    }
+    if {$earliest eq "" || $feed_arrival < [lindex $earliest 1]} {
+      set earliest $feed
+    }
+    if {$feed_arrival <= $wanted + $half_step && ($best eq "" || $feed_arrival > [lindex $best 1])} {
+      set best $feed
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  if {$best eq ""} {
+    utl::error FLW 933 "No register tree feed within $::env(CLOCK_GATE_RADIUS) um of [$tap getName]"
+  }
+  lassign $best net feed_arrival
+  $input disconnect
+  $input connect $net
+  dict incr used [$net getName]
+  puts [format "clock_taps: %s drives %d gates, %.1f ps to their registers, on %s at %.1f ps for %.1f ps" \
+    [$tap getName] [llength $members] $depth [$net getName] $feed_arrival $wanted]
+}
+estimate_parasitics -placement
+set mean_free [free_mean]
+set gated [lsort -real [lmap entry $gate_taps {mean_arrival [group_pins [lindex $entry 1]] max}]]
+puts [format "clock_taps: free-running mean %.1f ps slow; gate groups' means from %.1f to %.1f ps" $mean_free [lindex $gated 0] [lindex $gated end]]
 
 # Mean register arrival at the slow and fast corners
 estimate_parasitics -placement
@@ -228,23 +296,6 @@ lassign [view_insertion fast] lane_min_fast lane_max_fast lane_insertion_fast
 # mean settles there: the tap target and the root delays count from it.
 set target [expr {[free_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
 puts [format "clock_taps: partition insertion %.1f to %.1f ps, tap target %.1f ps at the partition pin" $lane_min $lane_max $target]
-
-# Place a buffer of the trunk or a tap and join its input and output nets
-proc add_clock_buffer {name master x y input} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc output_net {inst} {
-  return [[$inst findITerm Y] getNet]
-}
 
 # Partitions from west to east, and the trunk's row just north of them
 set lanes {}
@@ -296,62 +347,11 @@ foreach inst $lanes {
   lappend taps [list $inst $tap $feed 0]
 }
 
-# A gate whose branch lands more than half a delay step after the free-running
-# mean, even from the earliest feed of the register tree within reach, is fed
-# from the trunk instead: through a buffer of its own on the trunk's row below
-# the gate, and delay buffers at the gate that the passes below add. A gate's
-# own delay and its branch's buffers put such branches 5 to 115 ps after the
-# free-running registers (388 to 498 ps against 383 ps at SS in run
-# top-final-9), and scan hops from the free-running registers into them took
-# most of the fast corner's hold buffers. This comes ahead of the root delays,
-# so that they count with the gates off the register tree and on the trunk.
-estimate_parasitics -placement
-set mean_free [free_mean]
-set gate_feeds {}
-set gate_branches [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]
-  set late [expr {[mean_arrival $pins max] - $mean_free}]
-  if {$late <= $::env(CLOCK_DELAY_STEP) / 2.0} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  lassign [location $pin] x y
-  # The stage whose output runs past the gate: the outermost one between the
-  # centre and the gate. The feed buffer stands on the trunk's row below the
-  # gate and drives the wire up to it.
-  set best -1
-  foreach stage $stages {
-    lassign $stage stage_x net
-    set reach [expr {abs($stage_x - $centre)}]
-    if {($stage_x - $centre) * ($x - $centre) >= 0 && $reach <= abs($x - $centre) && $reach > $best} {
-      set best $reach
-      set feed $net
-      set feed_x $stage_x
-    }
-  }
-  # One branch buffer at each stage carries its gates' feeds, so that the
-  # trunk takes one more input a stage: with the feeds on the trunk itself,
-  # the partitions' pins came 26 ps later (run top-gates-3)
-  if {![dict exists $gate_branches [$feed getName]]} {
-    set branch [add_clock_buffer "clock_gate_branch_[dict size $gate_branches]" $::env(CLOCK_TRUNK_CELL) $feed_x $trunk_y $feed]
-    dict set gate_branches [$feed getName] [output_net $branch]
-  }
-  set feed [dict get $gate_branches [$feed getName]]
-  set buffer [add_clock_buffer "clock_gate_feed_[llength $gate_feeds]" $::env(CLOCK_TAP_CELL) $x $trunk_y $feed]
-  $pin disconnect
-  $pin connect [output_net $buffer]
-  lappend gate_feeds [list $inst $buffer $pins 0]
-}
-puts [format "clock_taps: %d clock gates fed from the trunk through %d branch buffers, their branches having landed more than %.1f ps after the free-running mean of %.1f ps" [llength $gate_feeds] [dict size $gate_branches] [expr {$::env(CLOCK_DELAY_STEP) / 2.0}] $mean_free]
-
 # The trunk reaches the outer partitions' taps later than the target that the
 # top's mean sets, and taps can only add delay. Where it does, delay the top's
 # own register tree at its root, a buffer at a time, until the target lies
 # CLOCK_TAP_LEAD ps before the latest partition's arrival without delay buffers.
+# The gate taps hang on the register tree, so they move with it.
 proc register_mean {} {
   global block
   set total 0.0
@@ -403,104 +403,47 @@ foreach inst [$block getInsts] {
 set mean_fast [expr {$total_fast / $count}]
 puts [format "clock_taps: latest partition pin %.1f ps without delays; register tree root delayed by %d buffers; mean register arrival %.1f ps slow, %.1f ps fast; tap target %.1f ps" $latest $root_delays $mean_slow $mean_fast $target]
 
-# The gates fed from one branch buffer share the delay that all of them lack:
-# as many whole steps as the least short gate of the branch lacks, in one chain
-# behind the branch buffer on the trunk's row. With a chain of its own at each
-# gate, 558 of the 690 delay buffers stood between x = 420 and 440 um by the
-# global sequencer's 62 gates there, where half the router's violations were
-# left (run top-final-13). A chain that brings one of its gates in more than
-# half a step late loses its last buffer.
-proc branch_gate_feeds {branch_net gate_feeds} {
-  set entries {}
-  foreach entry $gate_feeds {
-    if {[[[lindex $entry 1] findITerm A] getNet] eq $branch_net} {
-      lappend entries $entry
-    }
-  }
-  return $entries
-}
-estimate_parasitics -placement
-set mean_free [free_mean]
-set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
-set shared_delays 0
-foreach stage_name [lsort [dict keys $gate_branches]] {
-  set branch_net [dict get $gate_branches $stage_name]
-  set branch_inst [[driver_of_net $branch_net] getInst]
-  set feeds [branch_gate_feeds $branch_net $gate_feeds]
-  set least -1
-  foreach entry $feeds {
-    set steps [expr {int(($mean_free - [mean_arrival [lindex $entry 2] max]) / $::env(CLOCK_DELAY_STEP))}]
-    if {$least < 0 || $steps < $least} {
-      set least $steps
-    }
-  }
-  # The chain stands ahead of the branch buffer, which keeps driving the feeds
-  set input [$branch_inst findITerm A]
-  lassign [location $input] x y
-  set chain {}
-  for {set count 0} {$count < $least} {incr count} {
-    set net [$input getNet]
-    set delay [add_clock_buffer "[$branch_inst getName]_delay_$count" $::env(CLOCK_TAP_CELL) $x $y $net]
-    $input disconnect
-    $input connect [output_net $delay]
-    lappend chain $delay
-  }
-  while {[llength $chain] > 0} {
-    estimate_parasitics -placement
-    set late -1e9
-    foreach entry $feeds {
-      set late [expr {max($late, [mean_arrival [lindex $entry 2] max] - $mean_free)}]
-    }
-    if {$late <= $half_step} {
-      break
-    }
-    set delay [lindex $chain end]
-    set chain [lrange $chain 0 end-1]
-    set net [[$delay findITerm A] getNet]
-    set output [output_net $delay]
-    $input disconnect
-    $input connect $net
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output
-  }
-  incr shared_delays [llength $chain]
-  puts [format "clock_taps: %s feeds %d gates through %d shared delay buffers" [$branch_inst getName] [llength $feeds] [llength $chain]]
-}
-
-# Add delay buffers ahead of each tap until its partition's registers meet the
-# mean, and ahead of each gate's feed until its branch meets the free-running mean
+# Add delay buffers ahead of each partition tap until its registers meet the
+# mean, and ahead of each gate tap until its group meets the free-running mean
 for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   estimate_parasitics -placement
   set changed 0
   set updated {}
   set target [expr {[register_mean] - $lane_insertion - $::env(CLOCK_TAP_BIAS)}]
   set mean_free [free_mean]
+  # A pass adds as many whole steps as the group is short, and takes one out
+  # where it is more than half a step late
   set gates_updated {}
-  # Delay buffers stand at the gate's feed buffer on the trunk's row, ahead of
-  # the wire up to the gate, and drive short wires, so that a step's delay is
-  # near CLOCK_DELAY_STEP: a pass adds as many whole steps as the branch is
-  # short, and at least one. Standing at the gates, they crowded the global
-  # sequencer's gates, where the router's worst region is (run top-final-14).
-  foreach entry $gate_feeds {
-    lassign $entry inst buffer pins delays
-    set short [expr {$mean_free - [mean_arrival $pins max]}]
-    if {$short > $::env(CLOCK_DELAY_STEP) / 2.0} {
+  foreach entry $gate_taps {
+    lassign $entry tap members delays
+    set short [expr {$mean_free - [mean_arrival [group_pins $members] max]}]
+    set input [$tap findITerm A]
+    if {$short > $half_step} {
       set add [expr {max(1, int($short / $::env(CLOCK_DELAY_STEP)))}]
-      set input [$inst findITerm CLK]
       set net [$input getNet]
-      lassign [location [$buffer findITerm Y]] x y
+      lassign [location $input] x y
       for {set count 0} {$count < $add} {incr count} {
-        set delay [add_clock_buffer "[$buffer getName]_delay_$delays" $::env(CLOCK_TAP_CELL) $x $y $net]
+        set delay [add_clock_buffer "[$tap getName]_delay_$delays" $::env(CLOCK_TAP_CELL) $x $y $net]
         set net [output_net $delay]
         incr delays
       }
       $input disconnect
       $input connect $net
       incr changed
+    } elseif {$short < -$half_step && $delays > 0} {
+      set delay [[driver_of_net [$input getNet]] getInst]
+      set net [[$delay findITerm A] getNet]
+      set output [output_net $delay]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr delays -1
+      incr changed
     }
-    lappend gates_updated [list $inst $buffer $pins $delays]
+    lappend gates_updated [list $tap $members $delays]
   }
-  set gate_feeds $gates_updated
+  set gate_taps $gates_updated
   foreach entry $taps {
     lassign $entry inst tap feed delays
     set measured [arrival "[$inst getName]/clk" max]
@@ -558,30 +501,40 @@ puts "clock_taps: removed $total_removed clock buffers without loads"
 # Report where each partition's registers and each gated branch sit against the top's mean
 estimate_parasitics -placement
 set gated {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lappend gated [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] max]
-  }
+set gated_fast {}
+foreach entry $gates {
+  lappend gated [mean_arrival [lindex $entry 1] max]
+  lappend gated_fast [mean_arrival [lindex $entry 1] min]
 }
 set gated [lsort -real $gated]
-set mean_free [free_mean]
-set off_mean [llength [lmap mean $gated {expr {abs($mean - $mean_free) > 30 ? $mean : [continue]}}]]
-set feed_delays 0
-foreach entry $gate_feeds {
-  incr feed_delays [lindex $entry 3]
-}
-puts [format "clock_taps: after the taps, free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off; %d gates fed from the trunk with %d delay buffers" $mean_free [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated] [llength $gate_feeds] $feed_delays]
-# The same at the fast corner: branches lined up at SS need not be at FF
-set gated_fast {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lappend gated_fast [mean_arrival [gated_clock_pins [[$inst findITerm GCLK] getNet]] min]
-  }
-}
 set gated_fast [lsort -real $gated_fast]
+set mean_free [free_mean]
 set mean_free_fast [mean_arrival $::free_pins min]
+set off_mean [llength [lmap mean $gated {expr {abs($mean - $mean_free) > 30 ? $mean : [continue]}}]]
 set off_fast [llength [lmap mean $gated_fast {expr {abs($mean - $mean_free_fast) > 30 ? $mean : [continue]}}]]
+set tap_delays [::tcl::mathop::+ 0 {*}[lmap entry $gate_taps {lindex $entry 2}]]
+puts [format "clock_taps: after the taps, free-running mean %.1f ps slow; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off; %d gate taps with %d delay buffers" $mean_free [lindex $gated 0] [lindex $gated end] $off_mean [llength $gated] [llength $gate_taps] $tap_delays]
 puts [format "clock_taps: after the taps, free-running mean %.1f ps fast; gated branches' means from %.1f to %.1f ps, %d of %d more than 30 ps off" $mean_free_fast [lindex $gated_fast 0] [lindex $gated_fast end] $off_fast [llength $gated_fast]]
+
+# Report the clock path that each group shares with the free-running registers,
+# up to the tree net that feeds its tap's delay chain
+foreach entry $gate_taps {
+  lassign $entry tap members delays
+  set net [[$tap findITerm A] getNet]
+  set driver [driver_of_net $net]
+  while {$driver ne "NULL" && [string match "[$tap getName]_delay_*" [[$driver getInst] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of_net $net]
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  puts [format "clock_taps: %s shares %.1f ps slow, %.1f ps fast of its path (%s); its registers %+.1f ps slow, %+.1f ps fast from the free-running mean" \
+    [$tap getName] [arrival $pin max] [arrival $pin min] [$net getName] \
+    [expr {[mean_arrival [group_pins $members] max] - $mean_free}] [expr {[mean_arrival [group_pins $members] min] - $mean_free_fast}]]
+}
+
 set mean_slow [register_mean]
 set total_fast 0.0
 set count 0

@@ -9,14 +9,14 @@
 # register tree's root is delayed where a partition is late without any.
 # Leaf nets of the register tree whose clock slew is too high are split first.
 # The gated branches aim CLOCK_GATE_BIAS ps (the mean of SS and FF) after the
-# free-running registers. The gates hang on the trunk, so their clock paths
-# part from the register tree's at the clock port, and the SDC's 5% early and
-# late derates then cost a hold check between them about a tenth of the
-# insertion delay: on top-final-13's global route, balanced to the mean, the
-# global sequencer's table reads (gated arc registers into free-running
-# evaluation words) missed hold by up to 29.7 ps at FF after the repair, which
-# could not add delay there without breaking setup elsewhere, while their
-# setup paths kept 71.7 ps.
+# free-running registers. The SDC's 5% early and late derates cost a hold check
+# between them about a tenth of the clock path that they do not share: on
+# top-final-13's global route, with the gates on the trunk and balanced to the
+# mean, the global sequencer's table reads (gated arc registers into
+# free-running evaluation words) missed hold by up to 29.7 ps at FF after the
+# repair, which could not add delay there without breaking setup elsewhere,
+# while their setup paths kept 71.7 ps. The gate taps now hang on the register
+# tree, which leaves a far shorter path unshared, so the bias is smaller.
 # Both corners are loaded: only the core clock's arrival is read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -165,7 +165,7 @@ proc next_free_name {prefix} {
   return "${prefix}_delay_$index"
 }
 
-# Partitions with their tap buffers, and gates with their feed buffers
+# Partitions with their tap buffers, and gates with their taps
 set taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "trg_lane"} {
@@ -178,10 +178,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} {
     continue
   }
-  set driver [driver_of [[$inst findITerm CLK] getNet]]
-  set feed [$block findInst [regsub {_delay_[0-9]+$} [$driver getName] {}]]
-  if {$feed ne "NULL" && [string match clock_gate_feed_* [$feed getName]]} {
-    lappend gates [list $inst $feed [gated_clock_pins [[$inst findITerm GCLK] getNet]]]
+  set tap [driver_of [[$inst findITerm CLK] getNet]]
+  if {$tap ne "NULL" && [string match clock_gate_tap_* [$tap getName]]} {
+    lappend gates [list $inst $tap [gated_clock_pins [[$inst findITerm GCLK] getNet]]]
   }
 }
 set gated_pins {}
@@ -190,7 +189,7 @@ foreach entry $gates {
 }
 set gated_pins [lsort $gated_pins]
 set free_pins [lmap pin $registers {expr {[lsearch -exact -sorted $gated_pins $pin] >= 0 ? [continue] : $pin}}]
-puts "retap_route: [llength $taps] partition taps, [llength $gates] gates fed from the trunk, [llength $free_pins] registers off those gates"
+puts "retap_route: [llength $taps] partition taps, [llength $gates] gates on gate taps, [llength $free_pins] registers off those gates"
 
 # Delay the register tree at its root: the clock port's loads but the trunk move behind a buffer
 proc add_root_delay {} {
@@ -382,7 +381,7 @@ estimate_parasitics -global_routing
 # counts of RVT (CLOCK_TAP_DELAY_CELL) and SLVT (CLOCK_TAP_TRIM_CELL) tap
 # buffers that bring the larger of its two offsets nearest zero. The plan with
 # the least worst offset is applied where it gains more than 5 ps on the
-# present one: the gates' feeds, which follow in passes without a root change,
+# present one: the gate taps, which follow in passes without a root change,
 # move the mean by a few ps, and with a 2 ps threshold the root went in and
 # out by turns.
 proc tap_chain {tap} {
@@ -477,120 +476,53 @@ proc plan_offsets {offsets delay trim root_delay root_count} {
   return [list $best_worst $best_root $best_plan]
 }
 
-# The gates' feeds. The gates fed from one branch buffer share the delay that
-# all of them lack, in a chain ahead of the branch buffer on the trunk's row
-# (clock_taps.tcl); a gate's own delay buffers stand at its feed buffer on the
-# trunk's row. On top-final-14's global route the balance below had added
-# its steps at each gate instead, and 551 delay buffers stood at the global
-# sequencer's gates in a 20 by 20 um window again (558 in top-final-13).
-proc gate_chain {inst feed} {
+# Gate taps. Each tap drives a group of neighbouring gates and hangs on the
+# register tree through a chain of delay buffers of its own (clock_taps.tcl).
+# A pass adds a buffer to a tap whose group is more than half a step early on
+# the mean of its gates' offsets, and takes one out where it is as late.
+proc tap_delays {tap} {
   set chain {}
-  set net [[$inst findITerm CLK] getNet]
+  set net [[$tap findITerm A] getNet]
   while {1} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match "[$feed getName]_delay_*" [$driver getName]]} {
+    if {$driver eq "NULL" || ![string match "[$tap getName]_delay_*" [$driver getName]]} {
       return $chain
     }
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
   }
 }
-proc branch_of {feed} {
-  return [driver_of [[$feed findITerm A] getNet]]
-}
-proc branch_chain {branch} {
-  set chain {}
-  set net [[$branch findITerm A] getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match "[$branch getName]_delay_*" [$driver getName]]} {
-      return $chain
-    }
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-}
-# Gates grouped by their branch buffer
-proc gate_groups {gates} {
+proc tap_groups {gates} {
   set groups [dict create]
   foreach entry $gates {
-    set branch [branch_of [lindex $entry 1]]
-    dict lappend groups [$branch getName] $entry
+    dict lappend groups [[lindex $entry 1] getName] $entry
   }
   return $groups
 }
-# Move the delay that every gate of a branch carries into the branch's chain
-proc factor_gates {gates} {
-  global block
-  set moved 0
-  dict for {name entries} [gate_groups $gates] {
-    set branch [$block findInst $name]
-    set least -1
-    foreach entry $entries {
-      lassign $entry inst feed pins
-      set count [llength [gate_chain $inst $feed]]
-      if {$least < 0 || $count < $least} {
-        set least $count
-      }
-    }
-    for {set step 0} {$step < $least} {incr step} {
-      foreach entry $entries {
-        lassign $entry inst feed pins
-        remove_buffer [lindex [gate_chain $inst $feed] 0]
-      }
-      add_delay [$branch findITerm A] [next_free_name $name]
-      incr moved
-    }
-  }
-  return $moved
-}
-# One step a pass: for a whole branch where all its gates are off the same
-# way, else for each gate
 proc balance_gates {gates free_pins half_step} {
   global block
   set free_slow [mean_arrival $free_pins max]
   set free_fast [mean_arrival $free_pins min]
   set changes 0
-  dict for {name entries} [gate_groups $gates] {
-    set branch [$block findInst $name]
+  dict for {name entries} [tap_groups $gates] {
+    set tap [$block findInst $name]
     set offsets {}
     foreach entry $entries {
-      lassign $entry inst feed pins
+      set pins [lindex $entry 2]
       lappend offsets [expr {([mean_arrival $pins max] - $free_slow + [mean_arrival $pins min] - $free_fast) / 2.0 - $::env(CLOCK_GATE_BIAS)}]
     }
-    set early [llength [lmap off $offsets {expr {$off < -$half_step ? $off : [continue]}}]]
-    set late [llength [lmap off $offsets {expr {$off > $half_step ? $off : [continue]}}]]
-    set chain [branch_chain $branch]
-    if {$early == [llength $entries]} {
-      add_delay [$branch findITerm A] [next_free_name $name]
+    set off [expr {[::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set chain [tap_delays $tap]
+    if {$off < -$half_step} {
+      add_delay [$tap findITerm A] [next_free_name $name]
       incr changes
-      continue
-    }
-    if {$late == [llength $entries] && [llength $chain] > 0} {
+    } elseif {$off > $half_step && [llength $chain] > 0} {
       remove_buffer [lindex $chain 0]
       incr changes
-      continue
-    }
-    foreach entry $entries off $offsets {
-      lassign $entry inst feed pins
-      set own [gate_chain $inst $feed]
-      if {$off > $half_step && [llength $own] > 0} {
-        remove_buffer [lindex $own 0]
-        incr changes
-      } elseif {$off < -$half_step} {
-        add_delay [$inst findITerm CLK] [next_free_name [$feed getName]] "" [$feed findITerm Y]
-        incr changes
-      }
     }
   }
   return $changes
 }
-global_route -start_incremental
-set moved [factor_gates $gates]
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "retap_route: $moved delay steps moved from the gates into their branches' chains"
 
 set half_step [expr {$::env(CLOCK_DELAY_STEP) / 2.0}]
 for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
@@ -615,28 +547,13 @@ for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   set changes 0
   global_route -start_incremental
   if {$planned < $present - 5.0} {
-    # Each gate branch's chain takes or gives up a buffer of the root's kind
-    # with each root buffer, so that the gated registers move with the
-    # free-running ones. Left to the following passes, the gates lagged the
-    # root by a pass, the top's mean moved less than the plan took, and the
-    # root went in and out by two buffers a pass from the eighth pass on
-    # (scratch balance on top-final-14's global route).
-    set branches [lmap {name entries} [gate_groups $gates] {$block findInst $name}]
+    # The gate taps hang on the register tree, so they move with the root
     for {set count 0} {$count < $root} {incr count} {
       add_root_delay
-      foreach branch $branches {
-        add_delay [$branch findITerm A] [next_free_name [$branch getName]] $::env(CLOCK_ROOT_DELAY_CELL)
-      }
       incr changes
     }
     for {set count 0} {$count < -$root} {incr count} {
       remove_buffer [lindex [root_delays] 0]
-      foreach branch $branches {
-        set chain [branch_chain $branch]
-        if {[llength $chain] > 0} {
-          remove_buffer [lindex $chain 0]
-        }
-      }
       incr changes
     }
     foreach entry $offsets change $plan {
@@ -667,8 +584,7 @@ for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
     break
   }
 }
-# Gate feeds alone until they settle, so that the balance never ends on a
-# root change that the gates have not followed
+# Gate taps alone until they settle
 for {set pass 0} {$pass < $::env(CLOCK_TAP_PASSES)} {incr pass} {
   global_route -start_incremental
   set changes [balance_gates $gates $free_pins $half_step]
