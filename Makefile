@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image \
+	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image \
 	pin-tables scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -276,6 +276,14 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# Layout picture of the top for the README, from its final database: the partitions, the lane
+# gathers above them and the centre's units
+TOP_UNITS := gen_lane*.u_lane gen_lane*.u_lane_gather/* u_xlane_compare* u_global_sequencer* u_axi_slave* u_cfg_hub* \
+	u_timestamp* u_trigger_io*
+top-image:
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_UNITS="$(TOP_UNITS)" IMAGE_WIDTH=1400 IMAGE_FILE=$(CURDIR)/doc/top_layout.jpg \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_image.tcl
 
 # Pin tables of both levels for the integration notes, from their final databases
 pin-tables:

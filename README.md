@@ -18,6 +18,14 @@ coloured by unit from the lane pins at the south to the port registers at
 the north (aligner, decoder, matcher, sequencer beside the table column,
 registers, capture).
 
+![Routed trg_top](doc/top_layout.jpg)
+
+The second picture is the routed `trg_top` of run `top-final-25` (drawn by
+`make top-image`), 716.42 by 214.38 um: the eight partitions in one row,
+each lane's gather above it, and the cross-lane compare, global sequencer,
+AXI slave, configuration hub, timestamp and trigger registers at the
+centre of the band under the north pins.
+
 **Status: sign-off rests on `top-final-25`, built from two commits'
 flows, and not yet on a clean run.** The lane `trg_lane` passes its full
 sign-off run (SIGNOFF PASS, 27 checks; run `lane-final-5`, commit ad733f3,
