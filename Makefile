@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image \
+	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image prefix-proof \
 	pin-tables scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
@@ -276,6 +276,11 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# Proof that no short locked word reaches the matcher without a restart
+prefix-proof:
+	mkdir -p $(BUILD)/prefix_reach
+	sby -f tb/prefix_reach.sby --prefix $(BUILD)/prefix_reach/run
 
 # Layout picture of the top for the README, from its final database: the partitions, the lane
 # gathers above them and the centre's units

@@ -606,6 +606,12 @@ arc with a lane condition is taken, the held pulses of its source in its
 lanes are consumed, so that one pulse advances the sequencer once. A pulse
 that arrives in the same cycle is kept.
 
+The flags and capture stop of an arc taken at edge g are on every lane's
+``glb_flags`` and ``glb_capture_stop`` pins in cycle g+1. A global flag is in
+the lane's event register at edge g+2, and a lane arc on that flag can be
+taken at edge g+3. The lane flags of that transition then take the same path
+to ``trig_out`` as those of any other lane transition.
+
 The global sequencer is armed while ``CONTROL.global_arm`` is set. The arm
 edge is the edge after the one at which the ``CONTROL`` write acts. At the
 arm edge the state is set to ``GSEQ_INIT`` and held pulses are cleared; arcs

@@ -914,7 +914,8 @@ are listed in *Kampot-TRG design review*.
        the activity for power.
      - ``lane_words_per_cycle`` 1.0000
    * - ``test=latency``
-     - An ordered set matched on each lane in turn. It prints
+     - An ordered set matched on each lane in turn, and a global flag sent
+       through each lane and back to ``trig_out``. It prints
        ``trigger_latency_cycles``, the largest over the lanes.
      - ``trigger_latency_cycles`` 11 on every lane
    * - ``test=sequencer``
@@ -981,9 +982,10 @@ The sign-off command runs its own verification checks on each level.
 Each level draws its own mutants. The survivors change behaviour that no
 port or register can show within a test's length:
 
-* A matcher prefix bit that matters only in a word of exactly three or five
-  symbols. Such a word occurs only when lock is gained, lost or restarted,
-  and the prefix vector is then cleared.
+* A matcher prefix bit that matters only in a locked word of exactly three
+  or five symbols with no restart among them. The aligner never delivers
+  such a word (the proof ``tb/prefix_reach.sby``, ``make prefix-proof``, is
+  in the record *Mutants* in runs/).
 * A counter bit that matters only above 0xFFFFFFF0 (about 4.3e8 cycles), and
   a bit of the lane's timestamp copy that matters only after 2^34 cycles.
   No register preloads a counter or the copy near those values.
@@ -991,11 +993,3 @@ port or register can show within a test's length:
   to 0.
 * One link bit inverted alike in every lane. The link number is read only by
   the cross-lane compare, which tests the lanes' numbers for equality.
-
-Open points
------------
-
-These points are still open:
-
-* The latency from a global transition to its global flags reaching the event
-  register of a lane is not fixed. No test depends on it.

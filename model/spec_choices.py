@@ -13,8 +13,9 @@ CAPTURE_WRITE_EDGE = 7     # capture entry of the word written to the ring
 # lane flags of the transition that judged that word's events, so a global
 # arc on a hit source and one on a lane flag see the word at the same edge.
 
-# Global sequencer side, in edges after the global transition edge
-GLOBAL_FLAG_TO_LANE_EVENT = 3   # glb_flags in the lane event register
+# Global sequencer side, in edges after the global transition edge, as the
+# interface gives them (section "Global sequencer")
+GLOBAL_FLAG_TO_LANE_EVENT = 2   # glb_flags in the lane event register
 GLOBAL_STOP_TO_LANE = 2         # glb_capture_stop registered in the lane
 
 # Cross-lane compare: records enter the compare queues at the edge after the

@@ -249,6 +249,19 @@ class GlobalTest(unittest.TestCase):
         self.assertEqual(found, [31 + 11])
         self.assertEqual(case.read(reg.STATUS) & 0xF, 2)
 
+    def test_global_flag_round_trip(self):
+        # trig_arm moves the state, whose flag moves lane 0, whose lane flag triggers
+        case = Case("flag", GAP_POLICIES[0])
+        program(case, [0], {0: [reg.lane_arc(mask=reg.global_flag(2), next_state=0, flags=1)]},
+                {0: [reg.global_arc(need_arm=True, next_state=1, flags=4)],
+                 1: [reg.global_arc(lanes=0x1, source=0, next_state=1, trigger=True)]})
+        lines = stim.build_lines({}, 30)
+        lines[4].arm = 1
+        found = case.play(lines)
+
+        # Move at 5, flag in the event register at 7, lane move at 8, trig_out 5 edges later
+        self.assertEqual(found, [4 + 1 + 2 + 1 + 5])
+
 
 class CaseFileTest(unittest.TestCase):
     def test_files_and_gap_independence(self):

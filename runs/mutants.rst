@@ -99,3 +99,67 @@ The top's survivors are the ones listed above (8, the held-pulse counter of
 a slot tied to 0; 25, the matcher's prefix bit of a five-symbol word; 102,
 the counter bit above 0xFFFFFFF0). The bench still has ten runs, 27.3 s of
 simulation in all.
+
+Survivors without a test
+------------------------
+
+The survivors that remain after the tests above were looked at again for a
+register or an input sequence that would show them. None exists, for the
+reasons below, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Why no test shows it
+   * - Lane 27, top 25
+     - Prefix bit 3 after a word of exactly three symbols (lane), prefix bit
+       6 after a word of exactly five symbols (top, ``run[70]`` is
+       ``run[4][6]``)
+     - Such a word must arrive while the prefix is kept (locked at the edge
+       before it and at its own edge) with no restart in those symbols. The
+       aligner never delivers one, as proved below.
+   * - Lane 9
+     - Bit 3 of the record's link number, alike in every lane, because the
+       sign-off command mutates the module and so every copy
+     - The compare tests the link numbers of the lanes for equality only, and
+       no register holds a link number to compare with or reads one back.
+       With ``judged_link <= record_link ^ 8'h08`` in a scratch copy,
+       ``test=xlane`` passes (740 checks, ``BENCH PASS``). The same inversion
+       on lane 0 alone fails it 16 times, such as ``read 0x00028 expected
+       0x00000008 ... seen 0x00000000``.
+   * - Lane 12
+     - Bit 34 of the lane's timestamp copy
+     - The copy matters only after 2^34 cycles (21.5 s at 800 MHz). It loads
+       only the fixed start value, and no register presets it (``LANE_SEED``
+       is the descrambler's seed).
+   * - Top 102
+     - A counter at 0xFFFFFFF0 or above
+     - ``VALUE`` is read-only, so a counter starts from 0 and takes at least
+       4.3e8 cycles at 10 matches per word. The bench simulates about 10,000
+       cycles per second (26,211 cycles of ``test=sequencer`` in 2.6 s),
+       which puts that near 12 hours against 40 s for all runs.
+   * - Top 8
+     - Held-pulse counter of slot 2 at two slots
+     - Unchanged, see above
+
+The matcher's prefix clears at every edge at which the lane is not locked,
+and a restart symbol stops every run through it, so bit 3 or bit 6 can only
+matter in the word described above. ``tb/prefix_reach.sv`` asserts on the
+aligner alone, with its data, valid, coding and realign inputs free in every
+cycle, that a word of three or five symbols between two locked edges carries
+a restart among those symbols. The decoder passes count, lock and restart on
+unchanged by one register. Run with ``sby -f tb/prefix_reach.sby --prefix
+build/prefix_reach/run`` from the repository, the proof closes by induction
+and both words are reached with a restart in them::
+
+    [run_prove] summary: successful proof by k-induction.
+    [run_prove] DONE (PASS, rc=0)
+    [run_cover] summary:   reached cover statement ... at prefix_reach.sv:61.9-61.22 step 7
+    [run_cover] summary:   reached cover statement ... at prefix_reach.sv:65.9-65.22 step 7
+
+With the aligner's restart output tied to 0 in a scratch copy, the same proof
+fails at step 7 on the five-symbol word::
+
+    [run_prove] summary:   failed assertion prefix_reach._witness_.check_8235 at prefix_reach.sv:64.9-64.43 step 7

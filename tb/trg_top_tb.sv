@@ -16,6 +16,11 @@ module trg_top_tb;
   localparam int SPECIFIED_LATENCY = 11;
   localparam int LATENCY_BOUND = 16;
 
+  // Global flag path: transition to the lane's event register, then the lane's
+  // transition on it, which reaches trig_out as the hit path does from edge 6 to 11
+  localparam int GLOBAL_FLAG_LATENCY = 2;
+  localparam int LANE_TRANSITION_TO_TRIGGER = 5;
+
   // Ports of the design
   logic         clk;
   logic         rst_n;
@@ -1059,6 +1064,58 @@ module trg_top_tb;
       traffic_mode[lane] = TRAFFIC_OFF;
     end
     stop_traffic();
+    test_global_flag_latency();
+  endtask
+
+  // Latency run, global flag into every lane and back to trig_out
+
+  task automatic test_global_flag_latency();
+    $display("bench: phase latency, global flag into each lane in turn");
+    trig_arm = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int          flag;
+      int          round_trip;
+      int          flag_latency;
+      longint      arm_edge;
+      logic [31:0] send_arc;
+
+      // State 0 raises the flag on trig_arm, state 1 triggers on the lane flag that answers it
+      flag = lane % 4;
+      send_arc = global_arc(8'h00, 3'd0, 1'b0, 4'd1, 1'b0) | (32'h1 << 15) | (32'(1 << flag) << 22);
+      write_ok(global_arc_address(0, 0), send_arc, "flag latency global arc of state 0");
+      write_ok(global_arc_address(1, 0), global_arc(8'(1 << lane), 3'd0, 1'b0, 4'd1, 1'b1),
+               "flag latency global arc of state 1");
+      write_state(lane, 0, 0, lane_arc(16'(1 << (12 + flag)), 16'(1 << (12 + flag)), 6'd0, 8'h00, 4'h1, 1'b0));
+      write_ok(CONTROL, 32'h100 | (32'h1 << lane), "flag latency arm");
+      core_cycles(8);
+      check(trig_edges.size() == 0, $sformatf("flag latency lane %0d: trig_out before trig_arm", lane));
+      trig_edges.delete();
+
+      // Raise trig_arm for the one edge that moves state 0
+      trig_arm = 1'b1;
+      arm_edge = core_edges + 1;
+      core_cycle();
+      trig_arm = 1'b0;
+      core_cycles(2 * LATENCY_BOUND);
+
+      check(trig_edges.size() == 1,
+            $sformatf("flag latency lane %0d: %0d trigger edges after one trig_arm, expected 1",
+                      lane, trig_edges.size()));
+      if (trig_edges.size() > 0) begin
+        round_trip = int'(trig_edges[0] - arm_edge);
+
+        // Take off one edge from trig_arm to the global move and one from the event register to the lane's move
+        flag_latency = round_trip - 2 - LANE_TRANSITION_TO_TRIGGER;
+        $display("bench: lane %0d global flag %0d, trig_out at edge a+%0d for trig_arm sampled at edge a, flag in the event register at edge g+%0d",
+                 lane, flag, round_trip, flag_latency);
+        check(flag_latency == GLOBAL_FLAG_LATENCY,
+              $sformatf("flag latency lane %0d: global flag %0d in the lane's event register at edge g+%0d of the global transition at edge g, specified g+%0d",
+                        lane, flag, flag_latency, GLOBAL_FLAG_LATENCY));
+      end
+      trig_edges.delete();
+
+      write_ok(CONTROL, 32'h0, "flag latency disarm");
+    end
   endtask
 
   task automatic report_latency();

@@ -147,8 +147,6 @@ The reference documents are the interface specification
   estimate, and the lane 31,710 synthesized cells against 24,000 at the
   smallest accepted slot count. The reasons are in the record
   *PATTERN_SLOTS* in runs/.
-- The latency from a global transition to its flags at a lane's events is
-  not specified; no test depends on it.
 - Mutant survivors that no test can reach are listed with their reasons in
   the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
 - The table's rows for scan, four-state, withdrawn shape, SLVT and size
