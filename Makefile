@@ -14,7 +14,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
 	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image prefix-proof \
-	pin-tables scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
+	pin-tables liberty-check scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
 
 all: lane-place lane-views top-place
 
@@ -289,6 +289,11 @@ TOP_UNITS := gen_lane*.u_lane gen_lane*.u_lane_gather/* u_xlane_compare* u_globa
 top-image:
 	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_UNITS="$(TOP_UNITS)" IMAGE_WIDTH=1400 IMAGE_FILE=$(CURDIR)/doc/top_layout.jpg \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_image.tcl
+
+# The top's Liberty views against its netlist and SPEF at SS and FF
+liberty-check:
+	FLOW_HOME=$(FLOW_HOME) LIBCHECK_VIEWS=$(TOP_VIEWS) LIBCHECK_LANE_VIEWS=$(LANE_VIEWS) \
+	  LIBCHECK_REPORTS=$(BUILD)/liberty_check sta -no_splash -exit scripts/liberty_check.tcl
 
 # Pin tables of both levels for the integration notes, from their final databases
 pin-tables:

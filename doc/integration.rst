@@ -528,29 +528,56 @@ chain shifted with no mismatch (``make scan-shift``, ``top-final-25`` with
 
 The longest chain takes 1,808 shift cycles (18.08 us at 100 MHz) to load.
 
-Top Liberty against flat timing
+Top Liberty against its netlist
 -------------------------------
 
-The top's Liberty arcs against flat timing at SS and FF are compared on the
-release run, and its figures go in the table below. The comparison has not
-been run on ``top-final-25``.
+``make liberty-check`` reads the top's Liberty views against the block's own
+netlist and SPEF, one corner a session, with the views' clock-only SDC, and
+compares each port's worst setup and hold requirement and its latest and
+earliest clock-to-output arrival. Run ``liberty-check-1`` read the views of
+``top-final-25`` written by the current ``make top-views`` (values in ps,
+netlist against view):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 22 26 26 26
 
-   * - Corner
-     - Worst port path through ``trg_top_*.lib``
-     - Same path in flat timing
-     - Run
-   * - SS
-     - Not run
-     - Not run
-     - Release run
-   * - FF
-     - Not run
-     - Not run
-     - Release run
+   * - Port group and figure
+     - SS
+     - FF
+     - Difference
+   * - Lane inputs, setup and hold
+     - -233.6 and 364.0, equal
+     - -202.0 and 262.5, equal
+     - 0.0
+   * - Trigger inputs, setup and hold
+     - -301.0 and 389.5, equal
+     - -241.9 and 277.6, equal
+     - 0.0
+   * - AXI inputs, setup and hold
+     - -258.0 and 493.6, equal
+     - -193.0 and 306.9, equal
+     - 0.0
+   * - Outputs, latest clock to output
+     - ``s_axi_rdata[24]`` 798.4 against 797.4
+     - 456.4 against 455.5
+     - at most 1.9
+   * - Outputs, earliest clock to output
+     - ``scan_out[34]`` 756.8 against 782.2
+     - 457.5 against 472.7
+     - view later by up to 25.4 (SS) and 15.2 (FF)
+
+The view writer gives each output one clock-to-output table, built from the
+late arrival, so the views' earliest clock to output is 10 to 25.4 ps later
+than the block's at every output (``trig_out``, ``axi_phase``, the AXI
+outputs and ``scan_out``). A hold check at your receiving register read
+from the views is that much optimistic: take 26 ps off the views' earliest
+clock to output at SS and 16 ps at FF, or time those outputs from the
+netlist and SPEF. The AXI ports' arcs count from ``clk``, because the views
+are written with ``axi_clk`` left undefined. The view writer drops every arc
+of a clock generated inside the block, and with ``axi_clk`` defined the AXI
+ports had none. The AXI registers sample on every second ``clk`` edge, in
+the cycle that ``axi_phase`` marks.
 
 Estimates and known limitations
 -------------------------------

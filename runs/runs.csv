@@ -88,3 +88,4 @@ top-s1b,trg_top,9c16532 with clock_rc.tcl in the balance (scratch),"balance and 
 top-s1c,trg_top,c5054f9 working tree (scratch),"balance and hold steps on the global route, order core, FF, shift, SS with setup and hold repaired after the incremental route",+0.12 after the hold steps (SS),,"+5.00 (two corners), +5.02 (FF), +5.00 (shift), +5.51 (SS)",0,,,,"a setup repair alone in the SS step had left hold at SS at -11.77 ps (second trial), hence the hold repair after it"
 top-eco-26,trg_top,c227da0 eco.tcl on a copy of top-final-25's routed database (scratch),"ECO steps extract, func, shift, slow (SS alone) and fast (FF alone); no routing",+8.90 before,,"SS alone +5.30 and FF alone +5.05 before their steps, nothing to repair",,,,,"the new steps run on the database that sign-off passed and find nothing, as sign-off did"
 top-gates,trg_top,c5054f9 with the clock gates grouped on the register tree (scratch; adopted in the next commit),"tree, hold and global route with its balance and hold steps",+0.66 after the hold steps (SS),,"+5.86 (SS), +5.02 (FF), +5.01 (two corners, shift)",0,,,40332,"319 hold buffers on the global route (top-s1c 853); hold before that repair -6.08 ps (top-s1c -91.70); shared clock path with the free-running registers 428.6 ps at SS (45.3); partitions -6.3 to +5.9 ps (SS) and -9.6 to +6.1 ps (FF) from the top's mean"
+liberty-check-1,trg_top,"scripts/liberty_check.tcl on the views of top-final-25 written with flow/trg_top/views.sdc as committed next (axi_clk undefined)","the top's Liberty views against its netlist and SPEF, SS and FF",,,,,,,,"FAIL (134 values): inputs' setup and hold equal at every port group; latest clock to output within 1.9 ps; earliest clock to output later in the view by 10.0 to 25.4 ps (SS) and up to 15.2 ps (FF); with axi_clk defined in the views' SDC the AXI ports had no arcs at all (504 values)"

@@ -1,10 +1,10 @@
 # trg_top constraints for its timing views
 
 # Core clock
+# The AXI clock is left undefined here: the view writer drops every arc of a clock generated
+# inside the block, so the AXI ports would have none. Their registers are then timed by core_clk
+# through the divider's gate, and their arcs count from clk.
 create_clock -name core_clk -period 1250 [get_ports clk]
-
-# AXI clock
-create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_clock_reset.u_axi_gate.u_icg/GCLK]
 
 # Mode
 # The views are functional, so scan_en is held low as in the functional mode.

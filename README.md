@@ -149,6 +149,11 @@ The reference documents are the interface specification
   *PATTERN_SLOTS* in runs/.
 - Mutant survivors that no test can reach are listed with their reasons in
   the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
+- The top's Liberty views give each output one clock-to-output table from
+  the late arrival, so their earliest clock to output is up to 25.4 ps (SS)
+  and 15.2 ps (FF) later than the block's (`make liberty-check`, run
+  `liberty-check-1`, fails on it). Inputs and the latest clock to output
+  agree within 1.9 ps. The integration notes give the correction.
 - The table's rows for scan, four-state, withdrawn shape, SLVT and size
   name `top-final-18`; the same checks passed again on `top-final-25` and
   are to be taken from the clean run.
