@@ -112,7 +112,10 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make flat-timing`, `make port-arrival` | Flat timing across both levels with each lane's SPEF, and the port registers' clock arrival against the top's mean |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain, and the four-state reset simulation, on the gate-level netlists |
 | `make final-check`, `make withdrawn-check` | The floorplan, scan and Vt check on the final databases, and the withdrawn macro in every netlist, view and GDS |
-| `make lane-image` | The layout picture above |
+| `make lane-image`, `make top-image` | The layout pictures above |
+| `make liberty-check` | The top's Liberty views against its netlist and SPEF at SS and FF |
+| `make pin-tables` | The pin tables of both levels for the integration notes (`doc/pins_*.csv`) |
+| `make prefix-proof` | The proof that the aligner never delivers a short locked word without a restart (SymbiYosys) |
 
 The reference documents are the interface specification
 ([doc/interface.rst](doc/interface.rst)), the architecture specification
