@@ -39,8 +39,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set inputs {extract 5_2_route_pre_eco.odb func 5_2_route_pre_eco.odb shift 5_2_eco_func.odb slow 5_2_eco_shift.odb
   fast 5_2_eco_slow.odb route 5_2_eco_fast.odb}
+# A second round starts from the first round's routed database, extracted again
+if {$round == 2} {
+  set inputs {extract 5_2_route_round1.odb slow 5_2_route_round1.odb fast 5_2_eco_slow.odb route 5_2_eco_fast.odb}
+}
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
 if {$step eq "shift"} {
@@ -179,7 +184,7 @@ if {$step eq "route"} {
   } else {
     file delete $pins_file
   }
-  set log_file $::env(LOG_DIR)/5_2_eco_route.log
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   flush stdout
   set log_start [file size $log_file]
   if {[catch {detailed_route {*}$route_args} message]} {
