@@ -89,3 +89,6 @@ top-s1c,trg_top,c5054f9 working tree (scratch),"balance and hold steps on the gl
 top-eco-26,trg_top,c227da0 eco.tcl on a copy of top-final-25's routed database (scratch),"ECO steps extract, func, shift, slow (SS alone) and fast (FF alone); no routing",+8.90 before,,"SS alone +5.30 and FF alone +5.05 before their steps, nothing to repair",,,,,"the new steps run on the database that sign-off passed and find nothing, as sign-off did"
 top-gates,trg_top,c5054f9 with the clock gates grouped on the register tree (scratch; adopted in the next commit),"tree, hold and global route with its balance and hold steps",+0.66 after the hold steps (SS),,"+5.86 (SS), +5.02 (FF), +5.01 (two corners, shift)",0,,,40332,"319 hold buffers on the global route (top-s1c 853); hold before that repair -6.08 ps (top-s1c -91.70); shared clock path with the free-running registers 428.6 ps at SS (45.3); partitions -6.3 to +5.9 ps (SS) and -9.6 to +6.1 ps (FF) from the top's mean"
 liberty-check-1,trg_top,"scripts/liberty_check.tcl on the views of top-final-25 written with flow/trg_top/views.sdc as committed next (axi_clk undefined)","the top's Liberty views against its netlist and SPEF, SS and FF",,,,,,,,"FAIL (134 values): inputs' setup and hold equal at every port group; latest clock to output within 1.9 ps; earliest clock to output later in the view by 10.0 to 25.4 ps (SS) and up to 15.2 ps (FF); with axi_clk defined in the views' SDC the AXI ports had no arcs at all (504 values)"
+signoff-clean (lane),trg_lane,"96dc0af to c5054f9 (restarts between commits that left the lane's inputs unchanged); eight threads","make signoff from a clean clone: lane to GDS, views and sign-off (signoff run --record): SIGNOFF PASS, 34 checks",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"the same final netlist as lane-final-5; stage seconds: synth 97, floorplan 79, place 260, cts 119, grt 148, route 1629, finish 143, views 71, sign-off 482"
+signoff-clean (top),trg_top,c5054f9 (every top stage); eight threads,"make signoff: top to GDS and views, sign-off (signoff run --record): SIGNOFF FAIL, 28 pass, slack fails",-3.09 (SS),-6.7,"-1.6 (SS), +2.4 (TT), +2.8 (FF), func and shift",0,"0 (router: 16221 2296 1359 62 2 2 0; ECO router 2098 658 595 5 1 1 0 without a retry); DRC and LVS pass",153585.7 (outline),41933 placed,"0 barred cells; clock slew 58.0 ps; port skew 50.1 ps; IR 0.56%; 242.5 mW; stage seconds: synth 65, floorplan 71, place 530, cts 213, hold 110, grt 227, route-hold 396, route 5199, eco 3779, finish 270, views 67, sign-off 2165; own checks: final-check, withdrawn, scan shift, xcheck pass, flat timing fails with sign-off's two misses"
+top-eco-27,trg_top,working tree after c5054f9 (eco.tcl second round) on a copy of signoff-clean's routed database (scratch),"ECO second round: extraction, SS alone, FF alone; no routing",-3.09 before and +6.48 after (SS),,-1.61 before and +6.21 after (SS); FF +2.79 untouched (core-core),,,,,"3 hold buffers and 2 Vt-resized cells; the figures before repair equal the clean run's sign-off"

@@ -26,8 +26,8 @@ each lane's gather above it, and the cross-lane compare, global sequencer,
 AXI slave, configuration hub, timestamp and trigger registers at the
 centre of the band under the north pins.
 
-**Status: sign-off rests on `top-final-25`, built from two commits'
-flows, and not yet on a clean run.** The lane `trg_lane` passes its full
+**Status: not signed off by a clean run yet.** The last top that passed
+sign-off is `top-final-25`, built from two commits' flows. The lane `trg_lane` passes its full
 sign-off run (SIGNOFF PASS, 27 checks; run `lane-final-5`, commit ad733f3,
 built again unchanged as `lane-final-6`). The top `trg_top` that passed
 (SIGNOFF PASS, 29 checks, empty pending list; setup +8.98 ps at SS, hold
@@ -36,7 +36,7 @@ built again unchanged as `lane-final-6`). The top `trg_top` that passed
 through the ECO stage of commit 763cfe9. The specification counts a design
 as signed off when one `make signoff` run from a clean checkout gives
 SIGNOFF PASS at every level and the own scripts pass, and no such run has
-finished yet.
+passed yet.
 
 Since `top-final-25`, the flow has been changed at the causes of what
 passed by a workaround or went unseen (records in
@@ -48,11 +48,24 @@ takes out beforehand the wires cut inside a pin that stopped it with
 DRT-1231, the balance on the global route reads clock wires with layer RC
 fitted to extraction, the AXI clock's paths are timed in sessions of one
 corner after every clock change, stages restart by the content of their
-inputs, and `make signoff` pins one thread count. The clean run
-(`signoff-clean`) started from an empty build folder at commit 96dc0af
-and resumes by content at each later commit; its lane sign-off passed at
-commit c5054f9. Until it ends, the figures below are those of the runs
-that each row names.
+inputs, and `make signoff` pins one thread count.
+
+**The clean run `signoff-clean` (commit c5054f9 for every top stage,
+record [runs/signoff_clean.rst](runs/signoff_clean.rst)) signs off the lane
+and misses the top by slack alone.** The lane's sign-off passes (34
+checks, the same lane as `lane-final-5`). The top's sign-off passes 28
+checks and fails slack: setup -3.1 ps and hold -1.6 ps at SS, which the
+ECO's router moved after its repair had left +0.95 and +5.39 ps. Routing
+(0 violations, the ECO's router without a retry), DRC, LVS, clock slew,
+port skew, IR, power and every check of function pass, and no cell is
+barred. The own checks pass except flat timing, which reads the same two
+misses. The miss stands in signoff/pending. Two changes since then need
+the top rebuilt from its tree stage: the ECO's second round (extraction
+and repair after its router, which on a copy of the clean run's database
+left +6.48 ps of setup and +6.21 ps of hold before routing), and the clock
+gates grouped on the register tree (judged at the global route only). The
+bench gained a check since c5054f9, so both levels' sign-off runs again
+too. The figures below name their runs.
 
 **RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
 Both levels' final netlists pass the sign-off command's equivalence and RTL
@@ -75,22 +88,22 @@ Figures are from the commit named in each row's run, listed in
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `lane-final-5` sign-off, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `lane-final-5` sign-off, bench `test=latency` |
 | Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top +18.4 ps | `lane-place`, `top-final-18` |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +8.98 ps (SS), hold +4.9 ps (SS), +9.0 ps (TT), +1.8 ps (FF) in func and shift | `lane-final-5` sign-off, `top-final-25` sign-off |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top: setup -3.1 ps (SS), hold -1.6 ps (SS), +2.4 ps (TT), +2.8 ps (FF) in func and shift, not met (`top-final-25`: +8.98 ps setup, hold +1.8 ps at FF) | `signoff-clean` sign-off of both levels |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
-| Channels between partitions | 10 um, at most 12 um | 10.512 um | `top-place-5` |
-| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 8.3% routed | `lane-final-5`, `top-final-18` (`make final-check`) |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: at SS partitions -15.6 to +22.7 ps and the top's -24.3 to +19.1 ps; at FF partitions -13.6 to +13.6 ps and the top's -19.2 to +18.8 ps | `top-final-25` (`make port-arrival`) |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations after nine iterations, and again after the ECO (five iterations) | `lane-final-5`, `top-final-20`, `top-final-23` |
-| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `lane-final-5`, `top-final-18` |
-| Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs known in all 100 cycles after reset) | `lane-final-5`, `top-final-18` |
-| Withdrawn shape | in no netlist | absent from both levels' netlists and GDS and the lane's views | `lane-final-5`, `top-final-18` |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% (3.0 mV); top 0.50% on VDD (3.48 mV) and 0.47% on VSS (3.27 mV), each lane counted at its own run's 28.69 mW; estimates on the SRAMs' stated 2 and 4 mW | `lane-final-5` sign-off, `top-final-18` sign-off of power, IR and levels after `lane-final-6`'s |
-| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 36,739 instances routed (taps and macros in, fill out); top 36,894 placed instances; top die 716.42 by 214.38 um | `lane-final-5`, `top-place-6`, `top-final-18` |
+| Channels between partitions | 10 um, at most 12 um | 10.512 um | `signoff-clean` (`make final-check`) |
+| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 7.8% routed | `signoff-clean` (`make final-check`) |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: at SS the partitions' port registers -16.1 to +23.7 ps and the top's -24.3 to +1.1 ps; at FF within -15.5 to +16.1 ps | `signoff-clean` (`make port-arrival`) |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations after six iterations, and the ECO's router again after six without a retry | `signoff-clean` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `signoff-clean` (`make scan-shift`) |
+| Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs, lane: 4, known in all 100 cycles after reset) | `signoff-clean` (`make xcheck`) |
+| Withdrawn shape | in no netlist | absent from both levels' netlists, views and GDS | `signoff-clean` (`make withdrawn-check`) |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43%; top 0.56%, each lane counted at its own run's 28.69 mW; estimates on the SRAMs' stated 2 and 4 mW | `signoff-clean` sign-off of both levels |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 34,999 placed cells routed; top 33,240 synthesized and 41,933 placed cells; outlines 12,774.4 um2 (lane, goal at most 12,775) and 153,585.7 um2 (top, at most 155,320); the account by unit is in the specification | `signoff-clean` sign-off of both levels |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `lane-final-5` sign-off, `top-final-13` sign-off |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% (the top's sign-off passes it again) | `lane-final-5` sign-off, `coverage-32f3949`, `top-final-13` sign-off |
-| DRC, LVS | no class beyond a stock block's | lane passes both; top: both pass (258 rules; no marker in a rule that stock blocks do not break) | `lane-final-5` sign-off, `top-final-25` sign-off |
-| Flat timing, hold at FF across the levels | no negative slack | passes: every lane input meets hold at FF (worst +50.2 ps, lane 3); top paths func FF hold +1.8 ps, SS setup +9.0 ps | `top-final-25` (`make flat-timing`) |
+| DRC, LVS | no class beyond a stock block's | both levels pass both | `signoff-clean` sign-off of both levels |
+| Flat timing, hold at FF across the levels | no negative slack | every lane input meets hold at FF (worst +49.4 ps, lane 0); top paths setup -3.1 ps and hold -1.6 ps at SS in func and shift, as sign-off, not met; every endpoint timed in both modes (31,420 and 11,512, equal to sign-off's) | `signoff-clean` (`make flat-timing`) |
 
 ## Building
 
@@ -125,13 +138,13 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The clean `make signoff` run has not finished. Its lane stages and the
-  lane's sign-off are done; the top's stages run from commit c5054f9.
-- The ECO router's fix for DRT-1231 (wires cut on a gcell line inside one
-  of their own pins are taken out before routing) was checked with the
-  router's pin access and a scan of the wires only. Whether the ECO's
-  router now runs without the retry is read on the clean run. The retry in
-  a fresh session stays as a logged fallback.
+- The clean run `signoff-clean` misses the top's slack (setup -3.1 ps and
+  hold -1.6 ps at SS after the ECO's router). The ECO's second round that
+  answers it, and the clock gates on the register tree, have not been
+  through a routed run; the top is to be built again from its tree stage.
+- The ECO's router ran without the retry in the clean run after the wires
+  cut inside a pin were taken out (26 nets). The retry in a fresh session
+  stays as a logged fallback.
 - Without the barred HB delay cells, hold repair on the top takes about
   1.5 times the cells (5,803 BUFx2 against 3,771 HB4xp67 on the global
   route of `top-s1`), and its setup at SS on the global route is +0.12 ps
@@ -157,6 +170,3 @@ The reference documents are the interface specification
   and 15.2 ps (FF) later than the block's (`make liberty-check`, run
   `liberty-check-1`, fails on it). Inputs and the latest clock to output
   agree within 1.9 ps. The integration notes give the correction.
-- The table's rows for scan, four-state, withdrawn shape, SLVT and size
-  name `top-final-18`; the same checks passed again on `top-final-25` and
-  are to be taken from the clean run.
