@@ -14,7 +14,8 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
 	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image prefix-proof \
-	pin-tables liberty-check scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff
+	pin-tables liberty-check scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff \
+	views release-notes release
 
 all: lane-place lane-views top-place
 
@@ -276,6 +277,28 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# Release: the sign-off run with the release bars on each level that passes, then the
+# release tables (sizes and SHA-256 of every view, stage durations, verdicts)
+release:
+	JOBS=$(SIGNOFF_JOBS) SIGNOFF_RELEASE=1 bash scripts/signoff.sh
+	$(MAKE) release-notes
+
+release-notes:
+	$(PYTHON) scripts/release_notes.py $(BUILD) doc/release_files.rst
+
+# The small text views of both levels, copied from a finished run into views/ (committed, and
+# held equal to every rebuild by the sign-off command's rebuilt check)
+# (VIEW_LEVELS names the levels to copy, VIEW_BUILD the build folder to copy from)
+VIEW_LEVELS ?= trg_lane trg_top
+VIEW_BUILD ?= $(BUILD)
+views:
+	for level in $(VIEW_LEVELS); do \
+	  mkdir -p views/$$level; \
+	  for f in .lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc .v; do \
+	    cp $(VIEW_BUILD)/$$level/views/$$level$$f views/$$level/$$level$$f || exit 1; \
+	  done; \
+	done
 
 # Proof that no short locked word reaches the matcher without a restart
 prefix-proof:

@@ -46,13 +46,37 @@ verdict() {
 SIGNOFF_INPUTS=(-i designs -i rtl -i tb $(printf -- "-i %s " tests/cases/*.hex) -i flow/trg_lane/func.sdc -i flow/trg_lane/shift.sdc -i signoff/trg_lane.toml
   -i signoff/trg_lane.limits.toml)
 signoff_lane() {
-  scripts/stage.sh build/trg_lane/stamps signoff-lane -a lane-finish "${SIGNOFF_INPUTS[@]}" \
+  scripts/stage.sh build/trg_lane/stamps signoff-lane -a lane-finish -a lane-views-6_final "${SIGNOFF_INPUTS[@]}" -i views/trg_lane \
     -o build/signoff/trg_lane/report.json -- signoff run signoff/trg_lane.toml -j "$jobs" --record
 }
 signoff_top() {
-  scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish "${SIGNOFF_INPUTS[@]}" \
+  scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish -a top-views "${SIGNOFF_INPUTS[@]}" \
     -i flow/trg_top/func.sdc -i flow/trg_top/shift.sdc -i signoff/trg_top.toml -i signoff/trg_top.limits.toml -i build/trg_lane/stamps/signoff-lane.sha256 \
     -o build/signoff/trg_top/report.json -- signoff run signoff/trg_top.toml -j "$jobs" --record
+}
+
+# With SIGNOFF_RELEASE=1, a level whose run passed is run again with the release bars, which
+# compare its figures with the record that the run just wrote (runs/signoff.csv)
+release() {
+  local level=$1 stamps=$2 after=$3
+  scripts/stage.sh "$stamps" "release-${level#trg_}" -a "$after" -i runs/signoff.csv -i signoff/pending \
+    -o "build/signoff_release/$level/report.json" -- \
+    signoff run "signoff/$level.toml" -j "$jobs" --release --out "build/signoff_release/$level"
+}
+release_level() {
+  local level=$1 stamps=$2 after=$3
+  [[ ${SIGNOFF_RELEASE:-0} == 1 ]] || return 0
+  if ! grep -q "^verdict-$level passed" "$results"; then
+    echo "=== $level: no release run, since its sign-off did not pass"
+    echo "release-$level FAILED 0" >>"$results"
+    return 0
+  fi
+  step "release-${level#trg_}" release "$level" "$stamps" "$after"
+  local line
+  line=$(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["verdict"] if r.get("release") else "not a release run")' \
+    "build/signoff_release/$level/report.json" 2>/dev/null || echo "no report")
+  echo "=== $level with --release: $line"
+  [[ $line == *PASS* ]] || echo "release-verdict-$level FAILED 0" >>"$results"
 }
 
 # Build both levels to GDS, the lane first, since the top takes its views and layout
@@ -60,10 +84,12 @@ step lane-final make lane-final JOBS="$jobs" || exit 1
 step lane-views make lane-views JOBS="$jobs" || exit 1
 step signoff-lane signoff_lane
 verdict trg_lane
+release_level trg_lane build/trg_lane/stamps signoff-lane
 step top-final make top-final JOBS="$jobs" || exit 1
 step top-views make top-views JOBS="$jobs" || exit 1
 step signoff-top signoff_top
 verdict trg_top
+release_level trg_top build/trg_top/stamps signoff-top
 
 # The project's own checks
 step final-check make final-check JOBS="$jobs"

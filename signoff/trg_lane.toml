@@ -54,3 +54,33 @@ input_ns = [-0.05, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Hand-off views: the committed copies under views/ (make views) equal this build's
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane.lef"
+built = "build/trg_lane/views/trg_lane.lef"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_slow.lib"
+built = "build/trg_lane/views/trg_lane_slow.lib"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_typical.lib"
+built = "build/trg_lane/views/trg_lane_typical.lib"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_fast.lib"
+built = "build/trg_lane/views/trg_lane_fast.lib"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_func.sdc"
+built = "build/trg_lane/views/trg_lane_func.sdc"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_shift.sdc"
+built = "build/trg_lane/views/trg_lane_shift.sdc"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane.v"
+built = "build/trg_lane/views/trg_lane.v"
+
