@@ -56,10 +56,20 @@ signoff_top() {
 }
 
 # With SIGNOFF_RELEASE=1, a level whose run passed is run again with the release bars, which
-# compare its figures with the record that the run just wrote (runs/signoff.csv)
+# compare its figures with the record that the run just wrote (runs/signoff.csv). The stage's
+# inputs are the level's own rows of the record and of the pending list, since the other
+# level's run writes its rows at the same time.
 release() {
   local level=$1 stamps=$2 after=$3
-  scripts/stage.sh "$stamps" "release-${level#trg_}" -a "$after" -i runs/signoff.csv -i signoff/pending \
+  local rows=build/signoff_release/rows
+  mkdir -p "$rows"
+  grep "^$level," runs/signoff.csv >"$rows/$level.record" || { echo "no rows of $level in runs/signoff.csv"; return 1; }
+  local key rest
+  while read -r key rest; do
+    # shellcheck disable=SC2053 # the row's name is a pattern
+    [[ -n $key && $level == ${key%%:*} ]] && printf '%s %s\n' "$key" "$rest"
+  done <signoff/pending >"$rows/$level.pending"
+  scripts/stage.sh "$stamps" "release-${level#trg_}" -a "$after" -i "$rows/$level.record" -i "$rows/$level.pending" \
     -o "build/signoff_release/$level/report.json" -- \
     signoff run "signoff/$level.toml" -j "$jobs" --release --out "build/signoff_release/$level"
 }
@@ -84,12 +94,16 @@ step lane-final make lane-final JOBS="$jobs" || exit 1
 step lane-views make lane-views JOBS="$jobs" || exit 1
 step signoff-lane signoff_lane
 verdict trg_lane
-release_level trg_lane build/trg_lane/stamps signoff-lane
-step top-final make top-final JOBS="$jobs" || exit 1
-step top-views make top-views JOBS="$jobs" || exit 1
+# The lane's release run goes beside the top's build; the top's sign-off follows the lane's,
+# whose figures it reads, and not its release run
+release_level trg_lane build/trg_lane/stamps signoff-lane &
+lane_release=$!
+step top-final make top-final JOBS="$jobs" || { wait "$lane_release"; exit 1; }
+step top-views make top-views JOBS="$jobs" || { wait "$lane_release"; exit 1; }
 step signoff-top signoff_top
 verdict trg_top
 release_level trg_top build/trg_top/stamps signoff-top
+wait "$lane_release"
 
 # The project's own checks
 step final-check make final-check JOBS="$jobs"
