@@ -1,4 +1,4 @@
-# Liberty views of trg_top against its netlist
+# Liberty views of trg_top against flat timing
 
 set check_start [clock milliseconds]
 
@@ -202,7 +202,7 @@ proc measure_ports {corner session clock_of_input} {
   check_step "$session $corner: written to $path"
 }
 
-proc clock_of_netlist_input {name} {
+proc clock_of_flat_input {name} {
   if {[string match s_axi_* $name] && [llength [get_clocks -quiet axi_clk]]} {
     return axi_clk
   }
@@ -213,47 +213,28 @@ proc clock_of_model_input {name} {
   return core_clk
 }
 
-# Session on the block's own netlist and parasitics
-proc netlist_session {corner} {
+# Session on the flat design: the top and its eight lanes from their gate netlists and parasitics
+proc flat_session {corner} {
+  # Point the flat timing loader at the hand-off views and the view constraints
+  # The loader also derates the SRAM delays, which the views were written without. No path
+  # from or to a port runs through an SRAM, because every port meets a register first.
+  array set ::env [list \
+    FLAT_CORNER $corner \
+    FLAT_MODE func \
+    FLAT_FUNC_SDC $::check_sdc \
+    FLAT_TOP_NETLIST $::check_views/trg_top.v \
+    FLAT_TOP_SPEF $::check_views/trg_top.spef \
+    FLAT_LANE_NETLIST $::check_lane_views/trg_lane.v \
+    FLAT_LANE_SPEF $::check_lane_views/trg_lane.spef \
+    FLAT_REPORTS $::check_reports \
+    FLAT_PARASITICS extracted]
   uplevel #0 [list source [file join [file dirname [info script]] flat_design.tcl]]
 
-  # Read the kit's cells and the lane's view for the corner
-  # The lanes are trg_lane cells in the top's netlist, so the SRAM views are left out.
-  set liberty {}
-  foreach path [flat_liberty_files $corner] {
-    if {![string match *fakeram* [file tail $path]]} {
-      lappend liberty $path
-    }
-  }
-  lappend liberty $::check_lane_views/trg_lane_$corner.lib
-  foreach path $liberty {
-    if {![file readable $path]} {
-      check_abort "missing $path"
-    }
-    sta::redirect_string_begin
-    set status [catch {read_liberty $path} result]
-    set text [sta::redirect_string_end]
-    if {$status || [regexp -line {^Error.*$} $text line]} {
-      check_abort "read_liberty $path: $result [expr {[info exists line] ? $line : ""}]"
-    }
-  }
-  check_step "netlist $corner: [llength $liberty] Liberty files read"
+  # Load the flat design
+  set lanes [flat_load_design]
+  check_step "flat $corner: trg_top linked flat with [llength $lanes] lanes, SPEF of the top and of every lane and [file tail $::check_sdc] read"
 
-  # Link the top and read its parasitics and view constraints
-  read_verilog $::check_views/trg_top.v
-  if {![link_design trg_top]} {
-    check_abort "link_design trg_top failed"
-  }
-  set lanes [get_cells -quiet -filter "ref_name == trg_lane" *]
-  if {[llength $lanes] != 8} {
-    check_abort "found [llength $lanes] trg_lane cells, not 8"
-  }
-  read_spef $::check_views/trg_top.spef
-  read_sdc $::check_sdc
-  set_propagated_clock [all_clocks]
-  check_step "netlist $corner: trg_top linked with [llength $lanes] lanes, SPEF and [file tail $::check_sdc] read"
-
-  measure_ports $corner netlist clock_of_netlist_input
+  measure_ports $corner flat clock_of_flat_input
 }
 
 # Session on the Liberty view alone, as an instance in a wrapper
@@ -332,14 +313,14 @@ proc show {value} {
 
 # Compare the two sessions of one corner, and return the failures
 proc compare_corner {corner} {
-  set netlist [read_results $::check_reports/${corner}_netlist.txt]
+  set flat [read_results $::check_reports/${corner}_flat.txt]
   set model [read_results $::check_reports/${corner}_model.txt]
   set quantities {setup hold output_max output_min}
 
   # Collect the worst of each group and every difference
   set failures {}
   set worst [dict create]
-  dict for {port values} $netlist {
+  dict for {port values} $flat {
     set group [lindex $values 0]
     if {![dict exists $model $port]} {
       lappend failures [list $group "$port: not a pin of the view"]
@@ -366,7 +347,7 @@ proc compare_corner {corner} {
       }
       if {$a eq "-" || $b eq "-"} {
         incr missing
-        lappend failures [list $group "$port $quantity: netlist [show $a], view [show $b]"]
+        lappend failures [list $group "$port $quantity: flat [show $a], view [show $b]"]
       } else {
         set difference [expr {$b - $a}]
         if {$worst_port eq "" || abs($difference) > abs($worst_difference)} {
@@ -374,7 +355,7 @@ proc compare_corner {corner} {
           set worst_port $port
         }
         if {abs($difference) > $::check_tolerance} {
-          lappend failures [list $group "$port $quantity: netlist [show $a], view [show $b], difference [format %+.1f $difference] ps"]
+          lappend failures [list $group "$port $quantity: flat [show $a], view [show $b], difference [format %+.1f $difference] ps"]
         }
       }
       dict set worst $key [list $worst_a $worst_b $worst_difference $worst_port $missing]
@@ -383,8 +364,8 @@ proc compare_corner {corner} {
 
   # Print the table of the corner
   puts ""
-  puts "Corner $corner: netlist ($::check_views/trg_top.v, trg_top.spef) against view [model_library $corner] (ps)"
-  puts [format "%-11s %-10s %9s %9s %8s  %s" group quantity netlist view difference "worst port"]
+  puts "Corner $corner: flat timing ($::check_views/trg_top.v with $::check_lane_views/trg_lane.v and their SPEF) against view [model_library $corner] (ps)"
+  puts [format "%-11s %-10s %9s %9s %8s  %s" group quantity flat view difference "worst port"]
   foreach {group patterns} $::check_groups {
     foreach quantity $quantities {
       if {![dict exists $worst [list $group $quantity]]} continue
@@ -411,7 +392,7 @@ proc run_check {} {
 
     file mkdir $::check_reports
     write_loads [model_library $corner] $::check_reports/${corner}_loads.txt
-    foreach session {netlist model} {
+    foreach session {flat model} {
       set ::env(LIBCHECK_SESSION) $session
       set ::env(LIBCHECK_CORNER) $corner
       check_step "== $session session at $corner"
@@ -452,13 +433,13 @@ proc run_check {} {
     puts "FAIL: [llength $failures] port values differ by more than $::check_tolerance ps or are missing from one side, listed in $::check_reports/mismatches.txt"
     exit 1
   }
-  puts "PASS: the views agree with the netlist within $::check_tolerance ps at [join $corners { and }]"
+  puts "PASS: the views agree with flat timing within $::check_tolerance ps at [join $corners { and }]"
   exit 0
 }
 
 set session [check_setting LIBCHECK_SESSION ""]
-if {$session eq "netlist"} {
-  netlist_session $::env(LIBCHECK_CORNER)
+if {$session eq "flat"} {
+  flat_session $::env(LIBCHECK_CORNER)
 } elseif {$session eq "model"} {
   model_session $::env(LIBCHECK_CORNER)
 } else {
