@@ -50,7 +50,7 @@ signoff_lane() {
     -o build/signoff/trg_lane/report.json -- signoff run signoff/trg_lane.toml -j "$jobs" --record
 }
 signoff_top() {
-  scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish -a top-views "${SIGNOFF_INPUTS[@]}" \
+  scripts/stage.sh build/trg_top/stamps signoff-top -a top-finish -a top-views "${SIGNOFF_INPUTS[@]}" -i views/trg_top \
     -i flow/trg_top/func.sdc -i flow/trg_top/shift.sdc -i signoff/trg_top.toml -i signoff/trg_top.limits.toml -i build/trg_lane/stamps/signoff-lane.sha256 \
     -o build/signoff/trg_top/report.json -- signoff run signoff/trg_top.toml -j "$jobs" --record
 }

@@ -55,3 +55,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# Hand-off views: the committed copies under views/ (make views) equal this build's
+[[rebuilt]]
+committed = "views/trg_top/trg_top.lef"
+built = "build/trg_top/views/trg_top.lef"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_slow.lib"
+built = "build/trg_top/views/trg_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_typical.lib"
+built = "build/trg_top/views/trg_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_fast.lib"
+built = "build/trg_top/views/trg_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_func.sdc"
+built = "build/trg_top/views/trg_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_shift.sdc"
+built = "build/trg_top/views/trg_top_shift.sdc"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top.v"
+built = "build/trg_top/views/trg_top.v"
+
