@@ -92,3 +92,6 @@ liberty-check-1,trg_top,"scripts/liberty_check.tcl on the views of top-final-25 
 signoff-clean (lane),trg_lane,"96dc0af to c5054f9 (restarts between commits that left the lane's inputs unchanged); eight threads","make signoff from a clean clone: lane to GDS, views and sign-off (signoff run --record): SIGNOFF PASS, 34 checks",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"the same final netlist as lane-final-5; stage seconds: synth 97, floorplan 79, place 260, cts 119, grt 148, route 1629, finish 143, views 71, sign-off 482"
 signoff-clean (top),trg_top,c5054f9 (every top stage); eight threads,"make signoff: top to GDS and views, sign-off (signoff run --record): SIGNOFF FAIL, 28 pass, slack fails",-3.09 (SS),-6.7,"-1.6 (SS), +2.4 (TT), +2.8 (FF), func and shift",0,"0 (router: 16221 2296 1359 62 2 2 0; ECO router 2098 658 595 5 1 1 0 without a retry); DRC and LVS pass",153585.7 (outline),41933 placed,"0 barred cells; clock slew 58.0 ps; port skew 50.1 ps; IR 0.56%; 242.5 mW; stage seconds: synth 65, floorplan 71, place 530, cts 213, hold 110, grt 227, route-hold 396, route 5199, eco 3779, finish 270, views 67, sign-off 2165; own checks: final-check, withdrawn, scan shift, xcheck pass, flat timing fails with sign-off's two misses"
 top-eco-27,trg_top,working tree after c5054f9 (eco.tcl second round) on a copy of signoff-clean's routed database (scratch),"ECO second round: extraction, SS alone, FF alone; no routing",-3.09 before and +6.48 after (SS),,-1.61 before and +6.21 after (SS); FF +2.79 untouched (core-core),,,,,"3 hold buffers and 2 Vt-resized cells; the figures before repair equal the clean run's sign-off"
+signoff-clean-2 (lane),trg_lane,"stages to GDS of signoff-clean (96dc0af, 9c16532); views and sign-off 459f092; --release aa4def7; eight threads","make release in the clean clone: views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed), rebuilt 7 of 7",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal to the committed views/trg_lane; stage seconds: views 78, sign-off 579, release 717"
+signoff-clean-2 (top),trg_top,"synthesis to placement c5054f9; tree to views 459f092; sign-off aa4def7; eight threads","make release in the clean clone: top from its tree stage to GDS and views, sign-off (signoff run --record): SIGNOFF PASS, 30 passed, rebuilt 7 of 7",+6.2 (SS),0,"+4.6 (SS), +6.5 (TT), +4.7 (FF) in func; +4.6, +5.7, +0.1 in shift",0,"0 (router: 15766 2295 1339 45 0; ECO router 1844 666 621 42 7 0 without a retry, 27 nets' cut wires taken out); DRC and LVS pass",153585.7 (outline),40494 placed,"global route +0.66 setup, +5.86 hold; ECO func read -13.53 and -5.54 on extraction, 162 cells changed; second round read +6.20 and +4.59 (SS), +4.92 (FF), no change; clock slew 53.7 ps; port skew 18.3 ps; IR 0.38%; 242.2 mW; 4760 hold buffers; stage seconds: cts 217, hold 116, grt 207, route-hold 324, route 4201, eco 5202, finish 303, views 81, sign-off 2391"
+liberty-check-2,trg_top,"scripts/liberty_check.tcl at f9873a0 (flat timing) on the views of signoff-clean-2","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (309 values): lane inputs within 3.0 ps; AXI, trigger and reset inputs equal; latest clock to output within 1.9 ps (scan outputs 6.7 ps); earliest clock to output later in the views by 19.0 to 22.8 ps (SS) and 9.5 to 11.6 ps (FF) on the top's outputs; scan inputs into the lanes off by up to 16.9 ps (SS) and 10.6 ps (FF); about 13 min at 2 threads"

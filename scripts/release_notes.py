@@ -22,9 +22,9 @@ VIEW_SUFFIXES = (".lef", "_slow.lib", "_typical.lib", "_fast.lib", "_func.sdc", 
 COMMITTED = (".lef", "_slow.lib", "_typical.lib", "_fast.lib", "_func.sdc", "_shift.sdc", ".v")
 STAGES = {
     "trg_lane": ("lane-synth", "lane-floorplan", "lane-place", "lane-cts", "lane-grt", "lane-route",
-                 "lane-finish", "lane-views-6_final", "signoff-lane"),
+                 "lane-finish", "lane-views-6_final", "signoff-lane", "release-lane"),
     "trg_top": ("top-synth", "top-floorplan", "top-place", "top-cts", "top-hold", "top-grt",
-                "top-route-hold", "top-route", "top-eco", "top-finish", "top-views", "signoff-top"),
+                "top-route-hold", "top-route", "top-eco", "top-finish", "top-views", "signoff-top", "release-top"),
 }
 
 
