@@ -16,9 +16,7 @@ A bench run is named by its plusarg (``test=NAME``) in the testbench of
 ``trg_top``, and a command number refers to the command list of that run's
 case. All ten bench runs pass at two slots. Covered means that the run
 exists and passes. Open means that the run or script does not exist yet.
-Clean run, pending means that the fix is in the flow and its check belongs
-to the clean ``make signoff`` run ``signoff-clean``, which has not reached it
-yet.
+Rows R19 to R23 are covered by the clean run ``signoff-clean-2``.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +244,10 @@ yet.
        flow's own steps. ``make final-check`` counts the cells whose master
        matches the list (fill, decap and the wrapper's ICGx2 aside) and fails
        on any. It reads 3,820 on ``top-final-25`` and 0 on the lane.
-     - ``make final-check`` in ``signoff-clean``. On the global route of the
+     - ``make final-check`` in ``signoff-clean-2`` reads 0 barred cells at both levels. On the global route of the
        scratch build ``top-s1`` the hold repair took BUFx2 and left no
        barred cell.
-     - Clean run, pending
+     - Covered
    * - R20
      - An ASAP7 ICG whose SE is held at 1 passes no clock edge in OpenSTA.
        The shift SDCs hold ``scan_en`` at 1, so the flow's shift step on the
@@ -265,9 +263,9 @@ yet.
        reason, and equals sign-off's timed endpoints (31,420 in the top and
        11,512 in the lane).
      - ``make flat-timing`` and sign-off's hold in shift in
-       ``signoff-clean``. In ``top-s1`` the shift step read -103.64 ps
+       ``signoff-clean-2`` (both pass). In ``top-s1`` the shift step read -103.64 ps
        before its repair and +5.04 ps after.
-     - Clean run, pending
+     - Covered
    * - R21
      - The ECO's router on ``top-final-25`` stopped at DRT-1231 in its third
        iteration (``u_axi_slave.request_wdata[13]`` SI has no access point).
@@ -283,9 +281,9 @@ yet.
        of its own cell pins (28 nets on ``top-final-25``'s ECO database). A
        retry in a fresh session stays as a logged fallback.
      - ``make top-eco`` and sign-off's routing, DRC and LVS checks in
-       ``signoff-clean``. ``top-final-25``'s route, run again in a fresh
+       ``signoff-clean-2`` (27 nets' wires taken out, 0 violations without the retry). ``top-final-25``'s route, run again in a fresh
        session, reached 0 violations.
-     - Clean run, pending
+     - Covered
    * - R22
      - The balance on the global route brings the partitions' registers to
        the top's mean by the global route's estimate of the clock wires,
@@ -299,8 +297,8 @@ yet.
        capacitance fitted to extraction (``clock_rc.tcl``), which leaves
        +4.9 ps at SS and -1.6 ps at FF on the same database. The ECO's Vt
        swaps on the extracted database balance what is left.
-     - ``make port-arrival`` in ``signoff-clean``
-     - Clean run, pending
+     - ``make port-arrival`` in ``signoff-clean-2`` (within -23.6 to +23.6 ps at SS and FF)
+     - Covered
    * - R23
      - With both corners loaded in one session, the generated AXI clock
        takes the slow corner's latency up to its gate in the fast analysis
@@ -317,8 +315,8 @@ yet.
        and the ECO after its clock changes, at SS alone and at FF alone. The
        final report runs at SS alone, with an FF report of its own.
      - Sign-off's hold at SS, TT and FF in both modes, and the flow's final
-       reports, in ``signoff-clean``
-     - Clean run, pending
+       reports, in ``signoff-clean-2`` (sign-off hold +4.6 ps at SS, +0.1 ps at FF in shift, and the final reports at SS alone and FF alone equal to sign-off's func figures)
+     - Covered
    * - R24
      - The Makefile guarded its long stages by file dates, and the checkout
        is laid anew in every session, so a resumed run redid or skipped

@@ -11,21 +11,24 @@ interface to the timebase and 36 scan chains. The function of each port and
 register is specified in *Kampot-TRG interface*, and the architecture in
 *Kampot-TRG specification*.
 
-The figures in these notes come from the signed-off runs named in each
-table: ``top-final-25`` for the top (SIGNOFF PASS, 29 checks) and
-``lane-final-5`` for the lane (SIGNOFF PASS, 27 checks). The clean
-``make signoff`` run ``signoff-clean`` rebuilds both levels from a checkout
-and will replace them. Where a figure is the sign-off command's, the table
-gives its key in ``build/signoff/NAME/report.json``, so that it can be read
-again from the new run.
+The figures in these notes come from the release run ``signoff-clean-2``
+(release 1.0, commit aa4def7), a ``make release`` run from a clean
+checkout. The lane's layout is that of the earlier clean run
+``signoff-clean`` (the same final database as ``lane-final-5``), and its
+views and sign-off ran again in the release run. Both levels end in
+SIGNOFF PASS: the lane with 29 checks passed at commit 459f092, and the top
+with 30 at aa4def7. With the release bars, at aa4def7, the lane passes 30
+and the top 31, and every figure but the run times is the same. Where a
+figure is the sign-off command's, the table gives its key in
+``build/signoff/NAME/report.json``, so that it can be read again.
 
 Hand-off views
 --------------
 
 ``make lane-views`` and ``make top-views`` write the views of each level from
-its final database, and ``make signoff`` runs both. Everything is built under
-``build/``. The lane's views go to ``build/trg_lane/views`` and the top's to
-``build/trg_top/views``.
+its final database, and ``make signoff`` and ``make release`` run both.
+Everything is built under ``build/``. The lane's views go to
+``build/trg_lane/views`` and the top's to ``build/trg_top/views``.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +71,14 @@ its final database, and ``make signoff`` runs both. Everything is built under
      - ``pin-tables``
      - ``doc/pins_trg_lane.csv``, ``doc/pins_trg_top.csv``
 
+The LEF, Liberty, SDC and netlist views of the release are also committed
+under ``views/trg_lane`` and ``views/trg_top``, and the sign-off command's
+``rebuilt`` check holds them equal to the rebuild at both levels. The GDS,
+SPEF and DEF are not committed. *Release files*, which
+``make release-notes`` writes from the build folder of the release run,
+lists the size and SHA-256 of every view of both levels, these three
+included.
+
 Each Liberty view is written in an OpenROAD session that loads only its own
 corner, from a clock-only SDC (``views.sdc`` of the level: the clocks, and
 ``scan_en`` held at 0) without port delays or ``set_driving_cell``. The
@@ -76,7 +87,8 @@ budgets, and the fast view cannot borrow the slow corner's clock latency.
 The top's views read the lane's Liberty views of the same corner.
 
 The kit's extraction rules hold one corner, so one SPEF serves every corner.
-Sign-off reads the same 72.62 pF of wire at SS, TT and FF.
+Sign-off reads the same 72.14 pF of wire in the top at SS, TT and FF
+(``wire_capacitance_{SS,TT,FF}_pf``).
 
 The mode SDCs are the block's own sign-off constraints. They source the
 sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
@@ -84,10 +96,9 @@ which counts each port budget from the register at the mean clock arrival,
 and they load only where that file is installed.
 
 The kit ships no layout for the ``fakeram`` macros. Their cells in the GDS are
-empty (in the GDS of ``top-final-25``, ``fakeram7_128x64`` and
-``fakeram_256x128`` hold no shapes), and you merge the layouts of the memory
-release in their place. The lane's layout is already merged into the top's
-GDS.
+empty (in the top's release GDS, ``fakeram7_128x64`` and ``fakeram_256x128``
+hold no shapes), and you merge the layouts of the memory release in their
+place. The lane's layout is already merged into the top's GDS.
 
 Pins
 ----
@@ -97,10 +108,10 @@ level's database or its LEF abstract and writes one line per pin (name,
 direction, edge, layer, and the centre of the pin shape in um from the
 level's lower left corner), sorted by edge and then from west to east.
 ``doc/pins_trg_top.csv`` and ``doc/pins_trg_lane.csv`` are generated from the
-final databases of ``top-final-25`` and ``lane-final-5``, and the first line
-of each names its source. The LEF abstract of ``top-final-25`` gives the same
-table. The top has 198 pins on the north edge and 648 on the south edge, and
-the lane 148 and 81.
+final databases of ``signoff-clean-2``, and the first line of each names its
+source. The committed LEF abstracts give the same names, layers and
+centres. The top has 198 pins on the north edge and 648 on the south edge,
+and the lane 148 and 81.
 
 Lane n of the front end connects to the south edge of the top directly below
 partition n, lane 0 at the west. Each of the top's lane pins is placed
@@ -108,7 +119,7 @@ straight below the partition pin that it feeds, and the groups repeat at the
 partition pitch of 90.432 um. Within a lane the data bits run in ascending
 order from west to east, with ``lane_valid`` at the east end.
 
-.. list-table:: Pins of ``trg_top`` (``top-final-25``, die centre at x = 358.209 um)
+.. list-table:: Pins of ``trg_top`` (``signoff-clean-2``, die centre at x = 358.209 um)
    :header-rows: 1
    :widths: 38 10 10 8 34
 
@@ -173,7 +184,7 @@ order from west to east, with ``lane_valid`` at the east end.
      - M5
      - 179.052, 358.092, 358.284, 537.324
 
-.. list-table:: Pins of ``trg_lane`` (``lane-final-5``, edge centre at x = 39.96 um)
+.. list-table:: Pins of ``trg_lane`` (``signoff-clean-2``, edge centre at x = 39.96 um)
    :header-rows: 1
    :widths: 38 10 10 8 34
 
@@ -238,10 +249,10 @@ Port budgets
 
 Every budget of the top counts from the mean clock arrival at the registers
 of the port's clock, at each corner, and not from the ``clk`` pin. The
-top's port registers sit at that mean (sign-off reads them within 19.1 ps of
-it at SS). Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs load 10 fF
-(20 fF on ``trig_out``). Every minimum is 0 ps. In ``shift`` every clocked
-port has 4,000 ps outside at 100 MHz.
+top's port registers sit at that mean (sign-off reads them within 18.3 ps
+of it at SS, ``port_skew_ns``). Inputs are driven by ``BUFx4_ASAP7_75t_R``,
+and outputs load 10 fF (20 fF on ``trig_out``). Every minimum is 0 ps. In
+``shift`` every clocked port has 4,000 ps outside at 100 MHz.
 
 .. list-table:: ``trg_top`` in ``func``
    :header-rows: 1
@@ -287,8 +298,8 @@ The trigger interface has 810 ps outside on each side, because the timebase
 sits across the die and registers these signals late. That leaves 440 ps
 inside the top, which is why the ``trigger_io`` registers sit at the mean
 clock arrival within about 40 um of their pins. At SS, sign-off reads
-+244.2 ps of slack from the ``trig_out`` register to the pin
-(``top-final-25``).
++222.5 ps of slack from the ``trig_out`` register to the pin (slack check,
+item ``output_setup/func/SS``).
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. The SDC bounds the path from
 each pin to its synchronizer to 1,250 ps and drops the hold check.
@@ -299,8 +310,8 @@ count from the mean arrival: 600 ps outside on ``lane_*`` (the top's 560 ps
 and 40 ps of feed wire), 750 ps on every other port, and a minimum input
 delay of -50 ps, which keeps the hold margin for the two levels' clock
 residual inside the partition. Flat timing across both levels
-(``make flat-timing``, ``top-final-25``) meets hold at FF on every lane input,
-the worst at +50.2 ps.
+(``make flat-timing``, ``signoff-clean-2``) meets hold at FF on all 1,112
+partition inputs, the worst at +42.3 ps (``lane_data[74]`` of lane 0).
 
 Clock
 -----
@@ -313,10 +324,10 @@ are synchronous. ``axi_phase`` is high in the ``core_clk`` cycle that ends at
 an ``axi_clk`` rising edge.
 
 The insertion delay from the ``clk`` pin to the registers is large, and it
-changes by 232 ps between SS and FF. The table gives the mean arrival of each
-clock at its registers, which is the reference of the port budgets.
+changes by 224.6 ps between SS and FF. The table gives the mean arrival of
+each clock at its registers, which is the reference of the port budgets.
 
-.. list-table:: Mean clock arrival at the registers (sign-off, ``func``)
+.. list-table:: Mean clock arrival at the registers (``func``, ``signoff-clean-2``)
    :header-rows: 1
    :widths: 24 14 14 14 34
 
@@ -324,32 +335,33 @@ clock at its registers, which is the reference of the port budgets.
      - SS
      - TT
      - FF
-     - Sign-off key, run
+     - Sign-off key
    * - ``trg_top``, ``core_clk``
-     - 610.9 ps
-     - 462.5 ps
-     - 378.5 ps
-     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``, ``top-final-25``
+     - 586.4 ps
+     - 442.8 ps
+     - 361.9 ps
+     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``
    * - ``trg_top``, ``axi_clk``
-     - 657.4 ps
-     - 484.5 ps
-     - 384.2 ps
-     - ``clock_arrival_axi_clk_func_{SS,TT,FF}_ns``, ``top-final-25``
+     - 594.9 ps
+     - 445.7 ps
+     - 359.9 ps
+     - ``clock_arrival_axi_clk_func_{SS,TT,FF}_ns``
    * - ``trg_lane``, ``core_clk``
      - 235.0 ps
      - 171.3 ps
      - 135.8 ps
-     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``, ``lane-final-5``
+     - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``
 
 The lanes' port registers are balanced to the top's mean inside the block
-(``make port-arrival``, ``top-final-25``: -15.6 to +22.7 ps at SS and -13.6
-to +13.6 ps at FF, the top's own port registers -24.3 to +19.1 ps and -19.2
-to +18.8 ps). You balance the chip's registers that exchange data with the
-top's ports against the top's mean arrival, that is the ``clk`` pin plus
-610.9 ps at SS and 378.5 ps at FF, not against the ``clk`` pin. A chip tree
-that matches this only at SS leaves the difference of the two corners' figures
-in the port budgets at FF, where hold at the lane and trigger inputs counts
-from a 0 ps minimum. In ``shift`` the arrival is the same within 1 ps.
+(``make port-arrival``, ``signoff-clean-2``: -13.6 to +21.4 ps at SS and
+-16.4 to +23.6 ps at FF, the top's own port registers -23.6 to +18.5 ps and
+-14.8 to +19.1 ps). You balance the chip's registers that exchange data
+with the top's ports against the top's mean arrival, that is the ``clk``
+pin plus 586.4 ps at SS and 361.9 ps at FF, not against the ``clk`` pin. A
+chip tree that matches this only at SS leaves the difference of the two
+corners' figures in the port budgets at FF, where hold at the lane and
+trigger inputs counts from a 0 ps minimum. In ``shift`` the arrival is the
+same within 1 ps.
 
 Run the AXI master on ``core_clk`` and use ``axi_phase`` directly as the
 enable of its AXI registers. The master then launches its outputs and samples
@@ -358,8 +370,8 @@ core cycles of one AXI period. Time the master's paths to and from
 ``s_axi_*`` over two core cycles (a multicycle of 2 for setup and 1 for hold),
 with the ``axi_phase`` enable as the written reason. At the pins this gives
 the following windows, counted from the mean arrival of the ``axi_clk``
-registers, which lies 46.5 ps after the ``core_clk`` mean at SS because of the
-gate.
+registers, which lies 8.4 ps after the ``core_clk`` mean at SS and 1.9 ps
+before it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -393,57 +405,61 @@ lanes in every cycle). The activity comes from a simulation without cell
 delays, so glitch power is left out. The top's analysis counts each lane with
 the power of the lane's own run.
 
-.. list-table::
+.. list-table:: Power at TT (``signoff-clean-2``, estimates)
    :header-rows: 1
-   :widths: 40 18 42
+   :widths: 44 16 40
 
    * - Item
      - Power
-     - Sign-off key, run
+     - Sign-off key
    * - ``trg_lane``, one instance
      - 28.69 mW
-     - ``power_mw``, ``lane-final-5``
+     - ``power_mw`` of the lane
    * - of which the five SRAM macros
      - 23.40 mW
-     - ``macro_power_mw``, ``lane-final-5``
+     - ``macro_power_mw`` of the lane
    * - Eight lanes
      - 229.54 mW
-     - ``macro_power_mw``, ``top-final-25``
-   * - Top's own logic (clock 6.05, sequential 5.61, combinational 1.28 mW)
-     - 12.94 mW
-     - ``internal_power_mw`` + ``switching_power_mw`` + ``leakage_power_mw``,
-       ``top-final-25``
+     - ``macro_power_mw`` of the top
+   * - Top's own logic (clock 5.73, sequential 5.60, combinational 1.31 mW)
+     - 12.64 mW
+     - ``internal_power_mw`` + ``switching_power_mw`` + ``leakage_power_mw``
+       of the top
    * - ``trg_top`` in all
-     - 242.48 mW
-     - ``power_mw``, ``top-final-25``
+     - 242.18 mW
+     - ``power_mw`` of the top
 
-The SRAM power comes from the macros' abstract, typical-only Liberty, and it
-is 187.2 mW of the 242.48 mW, so every power and IR figure here is an
-estimate.
+The top's analysed 242.18 mW equals the sum of the eight lanes' 229.54 mW
+(eight times 28.69 mW) and the top's own 12.64 mW (8.74 mW internal,
+3.82 mW switching and 0.08 mW leakage), and the top's IR analysis loads the
+same 242 mW. The SRAM power comes from the macros' abstract, typical-only
+Liberty, and it is 187.2 mW of the 242.18 mW, so every power and IR figure
+here is an estimate.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% inside a lane and
 2.0% in the top, and the drops of the two levels add. Sign-off analyses each
-rail with the supply held ideal at the level's supply pins.
+rail with the supply held ideal at the level's supply pins (33 M9 straps per
+rail in the top, 90 M6 pin shapes per rail in the lane).
 
-.. list-table:: Static IR drop (estimates)
+.. list-table:: Static IR drop (``signoff-clean-2``, estimates)
    :header-rows: 1
    :widths: 28 18 18 36
 
    * - Level
      - VDD
      - VSS
-     - Run
-   * - ``trg_top`` (limit 2.0%)
-     - 0.50% (3.49 mV)
-     - 0.46% (3.22 mV)
-     - ``top-final-25``, each lane at 28.69 mW
+     - Sign-off item
+   * - ``trg_top`` (limit 2.0%), each lane at 28.69 mW
+     - 0.38% (2.66 mV)
+     - 0.28% (1.97 mV)
+     - ``drop/VDD``, ``drop/VSS`` (``ir_drop_pct`` is the larger)
    * - ``trg_lane`` (limit 1.0%)
      - 0.42% (2.93 mV)
      - 0.43% (3.02 mV)
-     - ``lane-final-5``
+     - ``drop/VDD``, ``drop/VSS``
    * - Sum of the levels
-     - 0.92%
-     - 0.89%
+     - 0.80%
+     - 0.71%
      -
 
 The top's supply pins are its M8 and M9 straps (``flow/trg_top/pdn.tcl``).
@@ -452,11 +468,11 @@ running from y = 1.071 to 213.309 um, with VDD at x = 9.528 + 21.6 k um and
 VSS at x = 6.328 + 21.6 k um (left edges, k = 0 to 32). Each rail also has 20
 horizontal M8 straps, 1.6 um wide at a 10.8 um pitch from x = 1.728 to
 714.69 um, with VDD at y = 6.18 + 10.8 k um and VSS at y = 2.98 + 10.8 k um
-(lower edges, k = 0 to 19). The LEF obstructs M7, M8 and M9 over the whole
-core, so the chip's grid reaches the block from the Pad layer through V9 onto
-the M9 straps. It must tie every one of the 33 straps of each rail, because
-the IR figures above hold the supply ideal at all of them, and the chip's own
-drop up to the straps adds to the sum of the levels.
+(lower edges, k = 0 to 19). The release LEF obstructs M7, M8 and M9 over the
+whole core, so the chip's grid reaches the block from the Pad layer through
+V9 onto the M9 straps. It must tie every one of the 33 straps of each rail,
+because the IR figures above hold the supply ideal at all of them, and the
+chip's own drop up to the straps adds to the sum of the levels.
 
 Reset sequence
 --------------
@@ -470,10 +486,9 @@ asserted. Hold each reset for at least four core cycles of running clock.
 At power-up, start ``clk`` and assert both resets together. The top releases
 its AXI domain at the start of an AXI period, one period after the divider
 starts, so ``axi_rst_n`` needs no alignment at the pin. In the four-state
-simulation of the final netlists (``make xcheck``, ``top-final-25`` and
-``lane-final-5``), ``trig_out``, ``axi_phase`` and the five AXI valid and
-ready outputs are known in all 100 simulated cycles after a four-cycle reset
-from power-up.
+simulation of the final netlists (``make xcheck``, ``signoff-clean-2``),
+``trig_out``, ``axi_phase`` and the five AXI valid and ready outputs are
+known in all 100 simulated cycles after a four-cycle reset from power-up.
 
 Either reset can later be asserted alone in mid-traffic. What each one does
 at the ports, and what the first access after it sees, is listed in
@@ -501,9 +516,9 @@ lane n and chains 32 to 35 through the top's own logic. Shift runs at
 100 MHz with ``scan_en`` held at 1, which opens every clock gate through its
 test enable and makes ``axi_clk`` equal to ``core_clk``. The ASAP7 scan flop
 has only an inverted output, so some chains invert from ``scan_in`` to
-``scan_out``. The lengths below are traced from the final netlists, and every
-chain shifted with no mismatch (``make scan-shift``, ``top-final-25`` with
-``lane-final-5``).
+``scan_out``. The lengths below are traced from the final netlists, and
+every chain shifted with no mismatch (``make scan-shift``,
+``signoff-clean-2``).
 
 .. list-table::
    :header-rows: 1
@@ -528,56 +543,71 @@ chain shifted with no mismatch (``make scan-shift``, ``top-final-25`` with
 
 The longest chain takes 1,808 shift cycles (18.08 us at 100 MHz) to load.
 
-Top Liberty against its netlist
+Top Liberty against flat timing
 -------------------------------
 
-``make liberty-check`` reads the top's Liberty views against the block's own
-netlist and SPEF, one corner a session, with the views' clock-only SDC, and
-compares each port's worst setup and hold requirement and its latest and
-earliest clock-to-output arrival. Run ``liberty-check-1`` read the views of
-``top-final-25`` written by the current ``make top-views`` (values in ps,
-netlist against view):
+``make liberty-check`` reads the top's Liberty views against flat timing of
+both levels (the top's and the lane's final netlists, the top's SPEF and the
+lane's SPEF on every lane instance), one corner a session, with the views'
+clock-only SDC. It compares each port's worst setup and hold requirement and
+its latest and earliest clock-to-output arrival, and fails on any value that
+differs by more than 5 ps. Run ``liberty-check-2`` read the release views
+and fails on 309 values. The table gives the largest difference in each
+group (view less flat, in ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 40 30 30
 
    * - Port group and figure
      - SS
      - FF
-     - Difference
    * - Lane inputs, setup and hold
-     - -233.6 and 364.0, equal
-     - -202.0 and 262.5, equal
+     - +2.5 and -3.0
+     - -1.7 and +1.2
+   * - Trigger, AXI and reset inputs, setup and hold
      - 0.0
-   * - Trigger inputs, setup and hold
-     - -301.0 and 389.5, equal
-     - -241.9 and 277.6, equal
      - 0.0
-   * - AXI inputs, setup and hold
-     - -258.0 and 493.6, equal
-     - -193.0 and 306.9, equal
-     - 0.0
-   * - Outputs, latest clock to output
-     - ``s_axi_rdata[24]`` 798.4 against 797.4
-     - 456.4 against 455.5
-     - at most 1.9
-   * - Outputs, earliest clock to output
-     - ``scan_out[34]`` 756.8 against 782.2
-     - 457.5 against 472.7
-     - view later by up to 25.4 (SS) and 15.2 (FF)
+   * - ``trig_out``, ``axi_phase`` and AXI outputs, latest clock to output
+     - -1.9 (``s_axi_rdata[24]``)
+     - -1.6 (``s_axi_rdata[24]``)
+   * - ``scan_out``, latest clock to output
+     - -6.7 (``scan_out[8]``)
+     - -1.6 (``scan_out[12]``)
+   * - ``trig_out``, ``axi_phase`` and AXI outputs, earliest clock to output
+     - +19.0 (``trig_out``) to +20.2 (``s_axi_awready``)
+     - +9.5 (``s_axi_awready``) to +10.7 (``axi_phase``)
+   * - ``scan_out``, earliest clock to output
+     - +22.8 (``scan_out[32]``)
+     - +11.6 (``scan_out[32]``)
+   * - ``scan_in``, setup
+     - -16.9 (``scan_in[19]``)
+     - -10.6 (``scan_in[18]``)
+   * - ``scan_in``, hold
+     - +15.6 (``scan_in[18]``)
+     - +9.9 (``scan_in[18]``)
 
-The view writer gives each output one clock-to-output table, built from the
-late arrival, so the views' earliest clock to output is 10 to 25.4 ps later
-than the block's at every output (``trig_out``, ``axi_phase``, the AXI
-outputs and ``scan_out``). A hold check at your receiving register read
-from the views is that much optimistic: take 26 ps off the views' earliest
-clock to output at SS and 16 ps at FF, or time those outputs from the
-netlist and SPEF. The AXI ports' arcs count from ``clk``, because the views
-are written with ``axi_clk`` left undefined. The view writer drops every arc
-of a clock generated inside the block, and with ``axi_clk`` defined the AXI
-ports had none. The AXI registers sample on every second ``clk`` edge, in
-the cycle that ``axi_phase`` marks.
+The view writer gives each output one clock-to-output arc, built from the
+late arrival, so the views' earliest clock to output is later than flat
+timing at every output. A hold check at your receiving register read from
+the views is optimistic by that much: take 23 ps off the views' earliest
+clock to output at SS and 12 ps at FF, or time those outputs from the
+netlists and SPEF of both levels. The latest clock to output in the views is
+early by at most 1.9 ps, and by 6.7 ps on ``scan_out`` at SS, so add 2 ps
+(7 ps on ``scan_out`` at SS) to it for setup at your register.
+
+The scan inputs run into the lanes, and their setup requirement in the
+views is up to 16.9 ps (SS) and 10.6 ps (FF) smaller than in flat timing,
+so add 17 ps at SS and 11 ps at FF to the views' setup requirement on
+``scan_in``. Their hold requirement in the views is the larger, so a hold
+check read from the views is pessimistic there. The cause of the
+difference on the scan ports has not been traced.
+
+The AXI ports' arcs count from ``clk``, because the views are written with
+``axi_clk`` left undefined. The view writer drops every arc of a clock
+generated inside the block, and with ``axi_clk`` defined the AXI ports had
+none. The AXI registers sample on every second ``clk`` edge, in the cycle
+that ``axi_phase`` marks.
 
 Estimates and known limitations
 -------------------------------
@@ -596,10 +626,15 @@ are estimates:
 
 The other limitations that concern you:
 
-* The netlist and GDS of ``top-final-25`` contain 3,820 ``HB4xp67`` delay
-  cells, which the platform's dont_use list bars. The top's hold repair
-  sessions before routing placed them, and sign-off passes with them. The
-  flow now sets that list in every repair session, and the release run will
-  hold none (*Kampot-TRG design review*, R19).
-* The latency from a global sequencer transition to its global flags at a
-  lane's events is not specified, and no test depends on it.
+* In ``shift`` at FF, sign-off reads +0.1 ps of hold slack in the top
+  (``hold_slack_shift_FF_ns``, from ``s_axi_araddr[9]`` to
+  ``u_axi_slave.request_address[7]``) against the 0 ps minimum input delay
+  of the shift SDC. No step of the flow repairs ``shift`` at FF alone, so
+  the margin is what the repair of the other modes and corners left. In
+  ``shift`` an ``s_axi_*`` input must not change before the top's mean
+  clock arrival after a shift edge, because the block has no hold margin
+  to spare there.
+* The top's Liberty views differ from flat timing by more than 5 ps on 309
+  port values (``liberty-check-2``, section "Top Liberty against flat
+  timing"). Apply the corrections given there, or time the ports from the
+  netlists and SPEF.
