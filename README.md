@@ -82,7 +82,7 @@ Figures are from the commit named in each row's run, listed in
 |---|---|---|---|
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `signoff-clean-2` sign-off of both levels, bench `test=workload` |
 | Trigger latency | at most 16 cycles | 11 cycles on every lane | `signoff-clean-2` sign-off of both levels, bench `test=latency` |
-| Core clock at SS, placed | worst slack -62 ps or better | lane +200 ps; top +18.4 ps | `lane-place`, `top-final-18` |
+| Core clock at SS, placed | worst slack -62 ps or better | lane +174.3 ps; top +18.4 ps (the flow's report after detailed placement) | `signoff-clean-2` (placement stages run in `signoff-clean`) |
 | Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +6.2 ps (SS), hold +4.6 ps (SS), +6.5 ps (TT) and +4.7 ps (FF) in func, +4.6, +5.7 and +0.1 ps in shift | `signoff-clean-2` sign-off of both levels |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
 | Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
