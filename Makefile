@@ -98,7 +98,7 @@ LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(BUILD)/trg_lane/views
 LANE_VIEW_AFTER = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-finish,$(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-gp))
 lane-views:
-	$(LANE_STAGE) lane-views-$(LANE_VIEW_STAGE) -a $(LANE_VIEW_AFTER) -i flow/trg_lane/views.sdc -i Makefile \
+	$(LANE_STAGE) lane-views-$(LANE_VIEW_STAGE) -a $(LANE_VIEW_AFTER) $(foreach f,views func shift,-i flow/trg_lane/$(f).sdc) -i Makefile \
 	  $(foreach f,lef _slow.lib _fast.lib _typical.lib,-o $(LANE_VIEWS)/trg_lane$(if $(filter lef,$(f)),.lef,$(f))) -- \
 	  $(MAKE) lane-views-write LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) JOBS=$(JOBS)
 
@@ -191,7 +191,7 @@ top-route-resume:
 # The kit's extraction rules hold one corner, so one SPEF serves every corner.
 TOP_VIEWS := $(TOP_WORK)/views
 top-views:
-	$(TOP_STAGE) top-views -a top-finish -i flow/trg_top/views.sdc -i Makefile \
+	$(TOP_STAGE) top-views -a top-finish $(foreach f,views func shift,-i flow/trg_top/$(f).sdc) -i Makefile \
 	  $(foreach f,.lef _slow.lib _fast.lib _typical.lib,-o $(TOP_VIEWS)/trg_top$(f)) -- $(MAKE) top-views-write JOBS=$(JOBS)
 
 top-views-write:
@@ -313,7 +313,7 @@ top-image:
 	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_UNITS="$(TOP_UNITS)" IMAGE_WIDTH=1400 IMAGE_FILE=$(CURDIR)/doc/top_layout.jpg \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_image.tcl
 
-# The top's Liberty views against its netlist and SPEF at SS and FF
+# The top's Liberty views against flat timing (both levels' netlists and SPEFs) at SS and FF
 liberty-check:
 	FLOW_HOME=$(FLOW_HOME) LIBCHECK_VIEWS=$(TOP_VIEWS) LIBCHECK_LANE_VIEWS=$(LANE_VIEWS) \
 	  LIBCHECK_REPORTS=$(BUILD)/liberty_check sta -no_splash -exit scripts/liberty_check.tcl

@@ -51,6 +51,8 @@ module axi_slave (
   logic   core_done;
   logic   core_failed;
   logic   unused_address_bits;
+  logic   write_handshake;
+  logic   read_handshake;
 
   // Accesses are 32-bit, so the byte offset is ignored
   assign unused_address_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
@@ -58,6 +60,12 @@ module axi_slave (
   // Take a new access only while the core domain runs and its hub is idle
   assign core_ready = core_reset_n && !hub_busy;
   assign write_pending = s_axi_awvalid || s_axi_wvalid;
+
+  // The readies are high throughout ACCEPT_WRITE and ACCEPT_READ, so the transfer happens at
+  // the edge that leaves the state only if its valids are still high. A master that is reset
+  // in between drops them: that access never happened and is not forwarded.
+  assign write_handshake = s_axi_awvalid && s_axi_wvalid;
+  assign read_handshake = s_axi_arvalid;
 
   // End the wait on a core response, or with an error if the core domain is reset
   assign core_done = response_valid || !core_reset_n;
@@ -92,7 +100,9 @@ module axi_slave (
         ACCEPT_WRITE: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          if (!core_reset_n || s_axi_wstrb != 4'hF) begin
+          if (!write_handshake) begin
+            state <= IDLE;
+          end else if (!core_reset_n || s_axi_wstrb != 4'hF) begin
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= SLVERR;
             state <= WRITE_RESPONSE;
@@ -104,7 +114,9 @@ module axi_slave (
 
         ACCEPT_READ: begin
           s_axi_arready <= 1'b0;
-          if (!core_reset_n) begin
+          if (!read_handshake) begin
+            state <= IDLE;
+          end else if (!core_reset_n) begin
             s_axi_rvalid <= 1'b1;
             s_axi_rresp <= SLVERR;
             s_axi_rdata <= '0;
@@ -152,11 +164,11 @@ module axi_slave (
 
   // Capture the accepted address and data
   always_ff @(posedge axi_clk) begin
-    if (state == ACCEPT_WRITE) begin
+    if (state == ACCEPT_WRITE && write_handshake) begin
       request_write <= 1'b1;
       request_address <= s_axi_awaddr[17:2];
       request_wdata <= s_axi_wdata;
-    end else if (state == ACCEPT_READ) begin
+    end else if (state == ACCEPT_READ && read_handshake) begin
       request_write <= 1'b0;
       request_address <= s_axi_araddr[17:2];
     end

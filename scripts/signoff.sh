@@ -68,7 +68,7 @@ release() {
   while read -r key rest; do
     # shellcheck disable=SC2053 # the row's name is a pattern
     [[ -n $key && $level == ${key%%:*} ]] && printf '%s %s\n' "$key" "$rest"
-  done <signoff/pending >"$rows/$level.pending"
+  done <tb/pending >"$rows/$level.pending"
   scripts/stage.sh "$stamps" "release-${level#trg_}" -a "$after" -i "$rows/$level.record" -i "$rows/$level.pending" \
     -o "build/signoff_release/$level/report.json" -- \
     signoff run "signoff/$level.toml" -j "$jobs" --release --out "build/signoff_release/$level"

@@ -1772,6 +1772,7 @@ module trg_top_tb;
     logic [31:0] advance;
     logic [31:0] hits_before;
     longint      timer_edge;
+    int          guard;
 
     $display("bench: phase reset_axi, lane 0 counting with traffic");
     write_ok(lane_address(0, counter_config_offset(0)), 32'h01, "lane 0 timer");
@@ -1825,6 +1826,36 @@ module trg_top_tb;
     axi_cycle();
     expect_write(WINDOW, 32'h2, OKAY, "first write after the AXI reset");
     expect_read(WINDOW, 32'h2, WINDOW_MASK, OKAY, "WINDOW after the AXI reset");
+
+    // The master is reset after the slave raised its readies and before the handshake edge. It drops
+    // its valids, and the address and data lines are free, so they change to another register.
+    $display("bench: phase reset_axi, AXI reset between the slave's readies and the write handshake");
+    axi_align();
+    s_axi_awaddr = GSEQ_INIT;
+    s_axi_wdata = 32'h3;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    guard = 0;
+    do begin
+      axi_cycle();
+      guard++;
+      if (guard > AXI_TIMEOUT) begin
+        fatal("the slave never raised awready and wready for a write to GSEQ_INIT");
+      end
+    end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+    axi_rst_n = 1'b0;
+    axi_idle();
+    s_axi_awaddr = WINDOW;
+    s_axi_wdata = 32'h3;
+    core_cycles(6);
+    if (!last_edge_axi) begin
+      fatal("AXI reset release is not at the start of an AXI period");
+    end
+    axi_rst_n = 1'b1;
+    axi_cycle();
+    expect_read(GSEQ_INIT, 32'h9, GSEQ_INIT_MASK, OKAY, "GSEQ_INIT after an AXI reset that came before the write handshake");
+    expect_read(WINDOW, 32'h2, WINDOW_MASK, OKAY, "WINDOW after an AXI reset that came before the write handshake");
 
     write_ok(CONTROL, 32'h0, "disarm");
     check(trig_edges.size() == 0, $sformatf("reset_axi: trig_out read 1 at edges %s", index_list(trig_edges)));

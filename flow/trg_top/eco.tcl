@@ -7,7 +7,7 @@
 #            the clock slew limit, Vt swaps on the clock paths that bring the port registers of both
 #            levels to the top's mean, the top's port registers past the port skew limit, then
 #            slew, setup and hold repair (5_2_eco_func.odb)
-#   shift    both corners, shift constraints with scan_en left free, hold repair (5_2_eco_shift.odb)
+#   shift    both corners, shift constraints, hold repair (5_2_eco_shift.odb)
 #   slow     SS alone, functional constraints with the AXI clock's paths timed, setup and hold repair
 #            (5_2_eco_slow.odb)
 #   fast     FF alone, the same, hold repair (5_2_eco_fast.odb)
@@ -29,13 +29,6 @@
 # one such session read hold -264.9 ps at FF that sign-off, one corner at a time, does not see. The
 # two-corner func step therefore leaves the AXI clock's paths out, and the slow and fast steps time
 # them after the func step's clock changes (Vt swaps on taps and leaf drivers, moved clock pins).
-#
-# Why shift mode leaves scan_en free: with scan_en held at 1, OpenSTA passes no clock edge
-# through the AXI clock gate (its SE pin held at 1), so the AXI slave's registers are untimed in
-# the flow's shift analysis while sign-off times them. Sign-off of top-final-20 read hold -85.9 ps
-# at SS in shift from the AXI write ports into the slave's write register, which the flow's
-# shift step had not seen. With scan_en free, both the scan and the functional captures are
-# timed against the shift clock, which only adds hold checks.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
@@ -243,7 +236,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   read_sdc $::env(SHIFT_SDC)
-  unset_case_analysis [get_ports scan_en]
 } else {
   read_sdc $::env(TIMING_SDC)
 }

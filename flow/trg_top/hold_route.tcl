@@ -37,11 +37,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-# Leave scan_en free in shift: with it held at 1 the ICGs pass no clock edge in OpenSTA, and every
-# clock-gated register would be left untimed here while sign-off times them
-if {$step eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 if {$step eq "core"} {
   set_false_path -from [get_clocks axi_clk]

@@ -8,8 +8,13 @@ set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# Hold scan_en high: every flop shifts, and the AXI clock gate passes every core_clk pulse.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the SE pin of every scan flop high, so that every flop takes SI. The
+# case analysis is on those pins and not on the scan_en port, because scan_en
+# also drives the SE pin of every clock gate, and with SE held at 1 OpenSTA
+# passes no rising edge through the kit's ICG: every register behind a gate
+# would then be left untimed. With SE free at the gates, the gates pass the
+# clock and every register is timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
