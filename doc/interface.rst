@@ -851,4 +851,5 @@ edge at which the access acts on the register or memory.
        A table write that reached the macro just before the reset keeps its
        effect on the macro while it is answered with SLVERR
    * - Access in progress at an AXI reset
-     - Dropped without a response
+     - Dropped without a response. An access whose handshake has not happened
+       has no effect

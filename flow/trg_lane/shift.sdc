@@ -36,6 +36,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Inputs keep the functional mode's -50 ps minimum, because the chains cross
 # the same boundary between the top's and the lane's clock.
 set outside [at_mean_arrival core_clk]
+# The inputs include scan_en, which reaches the clock gates' SE pins that the
+# case analysis above leaves free.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min -50 $inputs

@@ -28,8 +28,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Every clocked port
+# scan_en is one: it reaches the clock gates' SE pins, which the case analysis above leaves free.
 set outside [at_mean_arrival core_clk]
-set clocked_inputs [get_ports {lane_data[*] lane_valid[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready trig_arm trig_qualify scan_in[*]}]
+set clocked_inputs [get_ports {lane_data[*] lane_valid[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready trig_arm trig_qualify scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $clocked_inputs
 set_input_delay {*}$outside -min 0 $clocked_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
