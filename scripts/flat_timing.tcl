@@ -24,62 +24,13 @@ proc owner_of {name} {
   return top
 }
 
-# Free scan_en at the clock gates only
-# The shift constraints hold scan_en at 1. With SE at 1, OpenSTA turns off the
-# ASAP7 ICG's plain CLK to GCLK arc and keeps a conditional one that passes the
-# falling edge only, so every register behind a gate would lose its clock. The
-# gates' SE pins are freed, and every other scan_en load keeps its value.
-proc free_clock_gates {} {
-  set port [get_ports -quiet scan_en]
-  if {$port eq "" || [sta::pin_case_logic_value [sta::get_port_pin $port]] ne "1"} {
-    return {}
-  }
-  set gates {}
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-    dict set gates [get_full_name $cell]/SE 1
-  }
-  set held {0 {} 1 {} X {}}
-  set gate_pins {}
-  foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs all] {
-    if {[dict exists $gates [get_full_name $pin]]} {
-      lappend gate_pins $pin
-    } else {
-      dict lappend held [sta::pin_sim_logic_value $pin] $pin
-    }
-  }
-  unset_case_analysis $port
-  foreach value {0 1} {
-    if {[llength [dict get $held $value]]} {
-      set_case_analysis $value [dict get $held $value]
-    }
-  }
-
-  # Keep the gate pins that no other constraint holds
-  set freed {}
-  foreach pin $gate_pins {
-    if {[sta::pin_sim_logic_value $pin] eq "X"} {
-      lappend freed $pin
-    }
-  }
-  flat_step "scan_en freed at [llength $freed] of [llength $gate_pins] clock gate SE pins, with\
-    [llength [dict get $held 1]] other loads held at 1, [llength [dict get $held 0]] at 0 and\
-    [llength [dict get $held X]] left free"
-  return $freed
-}
-
 # Count endpoints and timed endpoints by owner
-# The freed gate pins are left out, because the constraints hold them constant.
-proc count_endpoints {freed} {
+proc count_endpoints {} {
   sta::find_timing
-  set skip {}
-  foreach pin $freed {
-    dict set skip [get_full_name $pin] 1
-  }
   set endpoints {}
   set timed {}
   foreach pin [sta::endpoints] {
     set name [get_full_name $pin]
-    if {[dict exists $skip $name]} continue
     set owner [owner_of $name]
     dict incr endpoints $owner
     if {[finite [get_property $pin slack_max]] || [finite [get_property $pin slack_min]]} {
@@ -135,13 +86,12 @@ if {[info exists env(FLAT_REFERENCE)]} {
   }
   set ::clock_tree_built 1
   flat_read "read_sdc $sdc_file" [list read_sdc $sdc_file]
-  set freed [free_clock_gates]
   set_propagated_clock [all_clocks]
 
   # Split the count at the level's boundary
   # Alone, the top ends paths at the lane pins and the lane at its outputs.
   # Flat, those paths run on to a register of the other level.
-  lassign [count_endpoints $freed] endpoints timed
+  lassign [count_endpoints] endpoints timed
   set total [tcl::mathop::+ 0 {*}[dict values $timed]]
   if {$level eq "top"} {
     set boundary [expr {$total - [count_of $timed top] - [count_of $timed port]}]
@@ -149,9 +99,9 @@ if {[info exists env(FLAT_REFERENCE)]} {
     set boundary [count_of $timed port]
   }
   set channel [open [reference_file $level $mode] w]
-  puts $channel [list timed $total boundary $boundary freed [llength $freed]]
+  puts $channel [list timed $total boundary $boundary]
   close $channel
-  flat_step "$level alone in $mode: $total timed endpoints, $boundary at the boundary, [llength $freed] freed gate pins left out"
+  flat_step "$level alone in $mode: $total timed endpoints, $boundary at the boundary"
   exit 0
 }
 
@@ -214,9 +164,6 @@ foreach lane $lanes {
   dict set lane_set [get_full_name $lane] 1
 }
 
-# Free the clock gates in shift
-set freed [free_clock_gates]
-
 # Setup and hold summary
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -241,7 +188,7 @@ foreach {check side} {setup max hold min} {
 # Count endpoints, unconstrained endpoints and registers without a clock
 # A register counts as clocked when a clock arrives at its clock pin on the
 # edge that the register samples.
-lassign [count_endpoints $freed] endpoints timed
+lassign [count_endpoints] endpoints timed
 set unconstrained [lrange [lindex [sta::check_timing_cmd 0 0 0 0 1 0 0] 0] 1 end]
 set edges {}
 foreach {edge option} {rise -rise_clock fall -fall_clock} {
@@ -287,14 +234,11 @@ foreach level [concat top [lsort -dictionary [dict keys $lane_set]]] {
 }
 set sums [lmap column $headings {tcl::mathop::+ 0 {*}[dict values [dict filter $columns key "$column *"]]}]
 puts [format "%-22s %10d %8d %14d %10d %9d" total {*}$sums]
-if {[llength $freed]} {
-  puts "The [llength $freed] freed clock gate SE pins are left out of the endpoint and timed counts."
-}
 
 # Find the reasons written in the top's constraints
 # A reason is the comment line right above an exception or a case analysis.
 # An exception names the endpoints that it reaches from its -from objects and
-# its -to pins, and the case analysis on scan_en names the freed gate pins.
+# its -to pins. A case analysis names no endpoint, since a pin that it holds is no endpoint.
 set sdc_file [flat_sdc_file $mode]
 set channel [open $sdc_file]
 set lines [split [read $channel] "\n"]
@@ -335,11 +279,7 @@ foreach line $lines {
     continue
   }
   set pins {}
-  if {$name eq "set_case_analysis"} {
-    if {"scan_en" in [lmap object [lindex $words end] {get_full_name $object}]} {
-      set pins [lmap pin $freed {get_full_name $pin}]
-    }
-  } else {
+  if {$name ne "set_case_analysis"} {
     set from {}
     set to {}
     set matched 1
