@@ -303,7 +303,10 @@ item ``output_setup/func/SS``).
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. The SDC bounds the path from
 each pin to its synchronizer to 1,250 ps and drops the hold check.
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+``scan_en`` is held at 0 in ``func``. In ``shift`` the SDC holds the SE pin
+of every scan flop at 1 and times ``scan_en`` like the other inputs into the
+clock gates' test enables. Held at 1 there, it would stop the kit's clock gate
+in OpenSTA and leave every register behind a gate untimed.
 
 The lane's budgets stand in its own SDC and are met inside the top. They also
 count from the mean arrival: 600 ps outside on ``lane_*`` (the top's 560 ps

@@ -8,8 +8,13 @@ set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# Hold scan_en high: every scan flop takes SI and every clock gate passes its clock.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the SE pin of every scan flop high, so that every flop takes SI. The
+# case analysis is on those pins and not on the scan_en port, because scan_en
+# also drives the SE pin of every clock gate, and with SE held at 1 OpenSTA
+# passes no rising edge through the kit's ICG: every register behind a gate
+# would then be left untimed. With SE free at the gates, the gates pass the
+# clock and every register is timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,6 +36,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Inputs keep the functional mode's -50 ps minimum, because the chains cross
 # the same boundary between the top's and the lane's clock.
 set outside [at_mean_arrival core_clk]
+# The inputs include scan_en, which reaches the clock gates' SE pins that the
+# case analysis above leaves free.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min -50 $inputs
