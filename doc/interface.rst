@@ -80,7 +80,7 @@ Ports of ``trg_top``
      - out
      - 1
      - ``core_clk``
-     - One-cycle pulse for each trigger
+     - High for one cycle for each trigger
    * - ``trig_arm``
      - in
      - 1
@@ -232,8 +232,10 @@ the functional mode) are defined only while their valid is high.
        and the timestamp clear, capture pointers clear. SRAM contents are
        kept. While it lasts, lane words and ``trig_arm`` are ignored,
        ``trig_out`` is low, and ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` are low. An AXI access already accepted completes
-       with SLVERR. ``axi_clk`` and ``axi_phase`` keep running in phase.
+       ``s_axi_arready`` are low. A lane takes lane words from edge r+4 on,
+       where r is the first edge that samples ``rst_n`` high. An AXI access
+       already accepted completes with SLVERR. ``axi_clk`` and
+       ``axi_phase`` keep running in phase.
    * - AXI reset alone
      - The slave returns to idle, with every valid and ready low, and the
        access in progress is dropped without a response. A request already
@@ -248,7 +250,11 @@ Lane data path
 A lane word is 80 bits, bit 0 first in time. Cycles in which ``lane_valid``
 is low carry no bits and are skipped by every stage: the stream seen by the
 aligner is the concatenation of valid words. Each lane is programmed to one
-of two codings by ``LANE_CTRL.coding``.
+of two codings by ``LANE_CTRL.coding``. ``LANE_STATUS.locked`` takes the
+lock state of a word at the third edge after its input edge. A coding change
+clears it at the third edge after the write acts and a realign at the fourth,
+without waiting for a valid word, unless the first word after the change
+locks on its own.
 
 Symbols
 ~~~~~~~
@@ -271,9 +277,9 @@ examines every bit position of the stream.
 * Locked: code groups start at the locked offset. A comma at another offset
   drops lock (the alignment-lost event) and becomes the new proposal.
 * Writing 1 to ``LANE_CTRL.realign``, changing ``LANE_CTRL.coding`` and a
-  core reset drop lock without an alignment-lost event. Realign also clears
-  the proposal. Both act from the next valid word on, and the word already
-  in flight finishes in the old state.
+  core reset drop lock without an alignment-lost event. Realign and a coding
+  change also clear the proposal. Both act from the next valid word on, and
+  the word already in flight finishes in the old state.
 
 A comma belongs to the word that holds the last bit of its code group, and
 so does the alignment-lost event that it causes. While locked, each valid
@@ -281,8 +287,10 @@ word delivers the code groups whose last bit lies in the word, which is
 eight in steady state. The first code group after lock is the locking
 comma's own. The word in which lock is acquired or lost delivers fewer
 groups, and a word in which lock is lost and acquired again delivers both
-parts. Note that at offsets 1 to 9 a code group that straddles two words is
-delivered with the later word, as its symbol 0.
+parts. When a comma at another offset drops lock, the word delivers the
+groups at the old offset whose last bit comes before the last bit of that
+comma's code group. Note that at offsets 1 to 9 a code group that straddles
+two words is delivered with the later word, as its symbol 0.
 
 The decoder implements the 8b/10b code of IEEE Std 802.3, Clause 36 (tables
 36-1a to 36-1e and 36-2), with the running disparity rules of 36.2.4.4 at
@@ -310,7 +318,8 @@ block. h0 = 0, h1 = 1 marks a data block. 00 and 11 are invalid headers.
   treated as a data block. Sixteen valid headers in a row clear the count,
   and every error restarts that run. The fourth counted error drops lock
   (alignment-lost event). The bytes before the failing header are still
-  delivered, and the search resumes at the bit after it, in the same word.
+  delivered, and the search resumes at the bit after the failing header's
+  h0, in the same word.
 * Writing 1 to ``LANE_CTRL.realign``, changing ``LANE_CTRL.coding`` and a
   core reset drop lock without an alignment-lost event. They act from the
   next valid word on, whose first bit becomes the candidate.
@@ -323,7 +332,7 @@ holds the byte's last bit, up to ten bytes per cycle, in order. Header bits
 are not delivered. The block's type gives each byte its control bit.
 
 Data-block bytes are descrambled with a 23-bit additive scrambler. Its state
-``s[22:0]`` is loaded from ``LANE_SEED`` at every ordered-set block, and
+``s[22:0]`` follows ``LANE_SEED`` through every ordered-set block, and
 ordered-set bytes are delivered unchanged. For each data-block bit, in time
 order: the output bit is the input bit XOR ``s[22]``, then
 ``s <= {s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. While unlocked the state
@@ -358,7 +367,9 @@ Matches of other slots still count as hits. The record holds the slot number
 and three fields: the data bits (7 to 0) of the symbols that lie
 ``SLOT_CFG.link_offset``, ``lane_offset`` and ``preset_offset`` symbols
 before the matching symbol (0 is the matching symbol itself, 15 the first
-symbol of a 16-symbol window).
+symbol of a 16-symbol window). The fields are taken from the delivered
+symbols in order, across a loss of lock. Symbols from before a core reset
+are undefined.
 
 The record's tag is its symbol time,
 ``(T * W + k) mod 65536``, where T is the lane's timestamp value held
@@ -428,10 +439,13 @@ state's row is read. Arcs are evaluated from the next edge on, against
 events registered at that edge, so that events registered at the arm edge
 are never seen. With ``glb_arm`` high at the lane pins in cycle a, the arm
 edge is edge a+2, the first transition can happen at edge a+4, and its lane
-flags leave the partition one cycle later. A ``LANE_CTRL`` write that acts
-at the arm edge itself is not yet seen by it. When the registered arm falls,
-the transition at that edge still happens, and from the next edge the
-sequencer stops in its state, counters hold their values, and timers stop.
+flags leave the partition one cycle later. A ``CONTROL`` write that acts at
+edge w sets ``glb_arm`` at every lane pin in cycle w+1. With ``glb_arm`` low
+at the lane pins in cycle d, the registered arm falls at edge d+1. A
+``LANE_CTRL`` write that acts at the arm edge itself is not yet seen by it.
+When the registered arm falls, the transition at that edge still happens,
+and from the next edge the sequencer stops in its state, counters hold their
+values, and timers stop.
 ``LANE_STATUS.armed`` is set at the arm edge and clears one edge after the
 registered arm falls.
 
@@ -507,16 +521,20 @@ write pointer, which then advances by one (mod 256).
 The entry of a word whose input edge is E is written at edge E+7, together
 with the flags of the transition that judged that word. A stop request is a
 ``glb_capture_stop`` pulse, an arc with ``capture_stop``, or a write of 1 to
-``CAP_CTRL.stop``. When a request is registered at edge R, the entry written
+``CAP_CTRL.stop``. The stop request of a lane arc is registered at the edge
+of its transition. When a request is registered at edge R, the entry written
 at edge R+1 is followed by ``CAP_CTRL.post`` more entries, and capture
 stops. ``post`` is taken when the request is registered, and a second
-request during the countdown is ignored. For a ``glb_capture_stop`` pulse at
+request during the countdown is ignored. A ``CAP_CTRL`` write with ``stop``
+takes the ``post`` of the same write. For a ``glb_capture_stop`` pulse at
 the lane pins in cycle P, the last entry holds the word whose input edge is
 P-5+``post``. ``CAP_TS_LO``, ``CAP_TS_HI`` and ``LANE_STATUS.last`` follow
 every entry written, so once capture has stopped they hold the 48-bit
 timestamp and the address of the last entry, and every entry's full time
 can be rebuilt. Writing 1 to ``CAP_CTRL.restart`` clears the pointer and starts
-capture. After a core reset capture is stopped with pointer 0.
+capture. After a restart write that acts at edge X, entry 0 is written at
+edge X+2, and a capture that was running writes at its old pointer until
+then. After a core reset capture is stopped with pointer 0.
 
 Top units
 ---------
@@ -554,9 +572,10 @@ Several drops in one cycle give one mismatch event.
 Match and mismatch events are one-cycle pulses to the global sequencer.
 ``XLANE_MATCHES`` and ``XLANE_MISMATCHES`` count them whether or not the
 global sequencer is armed, saturate at 0xFFFF and clear at the global arm
-edge. The tag correction and the lane-number check are applied before the
-deskew line, which is equivalent because ``LANE_CFG`` cannot change while
-armed.
+edge. A counter steps at the edge after its event is registered. An event
+registered at the global arm edge is counted after the clear, although the
+global sequencer never sees it. The tag correction and the lane-number check
+are applied as a record enters the deskew line.
 
 Global sequencer
 ~~~~~~~~~~~~~~~~
@@ -620,7 +639,9 @@ is never seen. ``trig_arm`` and ``trig_qualify`` are registered at the pins:
 a level sampled at edge a can move the state at edge a+1, and ``trig_out``
 then rises at edge a+2. ``STATUS.triggered`` is set at the edge at which the
 state moves on a trigger arc, one edge before ``trig_out``, and clears at
-the arm edge. ``TRIG_TS`` is updated by every trigger.
+the arm edge. Triggers in consecutive cycles keep ``trig_out`` high, one
+cycle for each, and ``TRIG_TS`` holds the timestamp of the edge that set
+``trig_out`` for the last trigger.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
@@ -630,13 +651,18 @@ global arc on that flag with ``trigger`` set, ``trig_out`` rises 11 cycles
 after the edge that samples the word holding the last symbol of the ordered
 set at the lane input.
 
+With deskew 0, the hits of a word whose input edge is E reach the global
+sequencer together with the lane flags of the transition that judged that
+word. The word's record reaches the compare in cycle E+9, and a set or drop
+judged in cycle c lets a ``need_match`` or ``need_mismatch`` trigger rise at
+edge c+3.
+
 Timestamp
 ~~~~~~~~~
 
-The 48-bit timestamp counts core cycles from the end of a core reset. Each
-lane keeps a copy, loaded over a fixed-latency path, that holds the same
-value at every edge. ``TRIG_TS`` latches the timestamp of the edge at which
-``trig_out`` rises.
+The 48-bit timestamp is 0 at the edge after the first edge that samples
+``rst_n`` high, and adds one at every later edge. Each lane keeps a copy,
+loaded over a fixed-latency path, that holds the same value at every edge.
 
 Register map
 ------------
@@ -779,12 +805,12 @@ register bits read 0.
      - ``PATTERN[s][j]``
      - RW
      - 0
-     - 8 to 0 value, 24 to 16 care
+     - 8 to 0 value, 24 to 16 care. s below ``PATTERN_SLOTS``, higher slots are unmapped
    * - 0x0140 + 0x80s
      - ``SLOT_CFG[s]``
      - RW
      - 0
-     - 0 ``record``, 7 to 4 ``link_offset``, 11 to 8 ``lane_offset``, 15 to 12 ``preset_offset``
+     - 0 ``record``, 7 to 4 ``link_offset``, 11 to 8 ``lane_offset``, 15 to 12 ``preset_offset``. s below ``PATTERN_SLOTS``, higher slots are unmapped
    * - 0x1000 to 0x1FFF
      - ``TABLE``
      - RW
@@ -804,7 +830,10 @@ armed, like every table access. Each read of a table or capture word reads
 the macro.
 
 Every lane register answers 4 cycles after the request reaches the lane
-pins. Writes act, and refusals are judged, at the second edge after the
+pins. Counted from the AXI handshake edge h, a top register write acts at
+edge h+2 and a top register read samples at h+2. A lane request reaches the
+lane pins in cycle h+2, so a lane write acts at h+4 and a lane read samples
+at h+3. Writes act, and refusals are judged, at the second edge after the
 request reaches the pins. A ``realign`` write takes effect one edge later.
 A request that reaches the lane pins while the lane is still in reset is
 dropped without a response, so the top answers SLVERR itself for anything
@@ -828,6 +857,8 @@ edge at which the access acts on the register or memory.
      - The write is taken first, then the read, so the read returns the new value
    * - ``s_axi_awvalid`` and ``s_axi_wvalid`` in different cycles
      - The slave waits for both, and accepts them in the same cycle
+   * - Read request valid while only one of ``s_axi_awvalid`` and ``s_axi_wvalid`` is high
+     - The read waits until the write is accepted
    * - Table read or write while the lane's registered arm is high
      - Refused (SLVERR)
    * - Table access at the arm edge
@@ -842,6 +873,20 @@ edge at which the access acts on the register or memory.
      - Refused (SLVERR)
    * - Write to ``LANE_CTRL``, ``LANE_SEED`` or ``CAP_CTRL`` while armed
      - Accepted. Page and initial state act at the next arm edge
+   * - Write to ``PATTERN``, ``SLOT_CFG`` or ``LANE_SEED`` that acts at edge X while valid words are in the lane pipeline (the lane and the global sequencer disarmed)
+     - Words whose input edge is X-3 or later are compared against the new
+       ``PATTERN``, and after a write to either slot register they start
+       from an empty prefix. Words from input edge X-4 on make their records
+       with the new ``SLOT_CFG``. ``LANE_SEED`` is read with the word that
+       holds the last byte of an ordered-set block, and words from input
+       edge X-2 on read the new value
+   * - Write to ``LANE_CFG`` or ``XLANE_CTRL`` that acts at edge X while pulses or records are in the deskew line (the global sequencer and, for ``LANE_CFG``, the lane disarmed)
+     - ``tag_offset`` and ``lane_number`` apply to the records of words from
+       input edge X-8 on, as they enter the line. Raising ``deskew`` from d
+       to d' presents the pulses and records of input edges X-8-d' to X-9-d
+       twice, and lowering it drops those of input edges X-8-d to X-9-d'.
+       ``XLANE_CTRL`` applies to every record judged from cycle X on,
+       including records already waiting at the compare
    * - ``CAP_CTRL.restart`` and a stop request at the same edge
      - The restart wins and the stop request is dropped
    * - Arc with ``capture_stop`` while capture is stopped
