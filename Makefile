@@ -13,7 +13,7 @@ TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a
 
 .PHONY: all cases model-test sim ci clean \
 	lane-synth lane-floorplan lane-gp lane-place lane-final lane-check lane-early \
-	lane-views lane-views-write top-synth top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image prefix-proof \
+	lane-views lane-views-write top-synth top-floorplan top-place top-final top-eco top-views top-views-write top-route-resume top-early lane-image top-image prefix-proof \
 	pin-tables liberty-check scan-shift xcheck final-check withdrawn-check flat-timing port-arrival signoff \
 	views release-notes release
 
@@ -147,9 +147,11 @@ top-synth:
 	  -o $(TOP_RESULTS)/1_synth.odb -- $(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	tclsh flow/common/check_withdrawn.tcl $(TOP_RESULTS)/1_2_yosys.v
 
-top-place: top-synth
+top-floorplan: top-synth
 	$(TOP_STAGE) top-floorplan -a top-synth $(foreach f,die_area partitions pins pdn,-i flow/trg_top/$(f).tcl) \
 	  -i flow/common/scan_swap.tcl -o $(TOP_RESULTS)/2_floorplan.odb -- $(TOP_FLOW) do-floorplan
+
+top-place: top-floorplan
 	$(TOP_STAGE) top-place -a top-floorplan -i flow/trg_top/port_registers.tcl -i flow/trg_top/release_registers.tcl \
 	  -i flow/common/scan_stitch.tcl -o $(TOP_RESULTS)/3_place.odb -- $(TOP_FLOW) do-place
 
@@ -213,8 +215,9 @@ top-views-write:
 	for kind in v def spef gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_VIEWS)/trg_top.$$kind; done
 	for mode in func shift; do cp flow/trg_top/$$mode.sdc $(TOP_VIEWS)/trg_top_$$mode.sdc; done
 
+# The shift SDC holds the scan flops' SE pins, so the early run reads a database after the scan swap
 top-early:
-	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/1_2_yosys.v; \
+	src=$(TOP_RESULTS)/3_place.odb; test -f $$src || src=$(TOP_RESULTS)/2_floorplan.odb; \
 	signoff run signoff/trg_top.toml --early $$src
 
 # Own sign-off scripts on the final databases of both levels

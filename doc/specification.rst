@@ -562,8 +562,8 @@ a cell in a lane sees the drop of the top's mesh at the lane's M6 pins and the
 drop of the lane grid beyond them. The lane gets 1.0% and the top 2.0%. At the
 0.7 V typical supply, at which the drop is analysed, that is 7 mV in a lane and
 14 mV in the top. For IR, each ``fakeram7_128x64`` counts 2 mW and each
-``fakeram_256x128`` 4 mW, which gives 12 mW of macro power per lane and 96 mW
-over the eight lanes. The top's mesh carries the current of all eight lanes
+``fakeram_256x128`` 4 mW beyond the power in its Liberty view, which adds
+12 mW of macro power per lane and 96 mW over the eight lanes. The top's mesh carries the current of all eight lanes
 across a die about 716 um wide as well as its own, which is why it gets the larger share.
 The top's analysis counts each lane with the power of the lane's own sign-off
 run, which is the default of the sign-off command for a hardened block.

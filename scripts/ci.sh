@@ -31,7 +31,8 @@ function_steps() {
   step top-function signoff run signoff/trg_top.toml --only lock,design,bench,mutants,coverage -j 6
 }
 
-# Flow: the lane through placement with its checks, then the top's netlist
+# Flow: the lane through placement with its checks, then the top through its floorplan, which
+# swaps in the scan flops whose SE pins the shift SDC holds
 # The keep-out check needs legal cells, so the lane goes on to detailed placement (about
 # two minutes more than global placement).
 flow_steps() {
@@ -39,7 +40,7 @@ flow_steps() {
   step lane-check make lane-check
   step lane-early make lane-early
   step lane-views make lane-views LANE_VIEW_STAGE=3_place JOBS=8
-  step top-synth make top-synth JOBS=4
+  step top-floorplan make top-floorplan JOBS=4
   step top-early make top-early
 }
 

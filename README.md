@@ -26,6 +26,12 @@ each lane's gather above it, and the cross-lane compare, global sequencer,
 AXI slave, configuration hub, timestamp and trigger registers at the
 centre of the band under the north pins.
 
+**Open at the head: both levels are being rebuilt and signed off again** on
+the AXI slave that forwards no access without its handshake (commit 64dd696)
+and on shift SDCs that hold the scan flops' SE pins instead of `scan_en`
+(166469f). Until that run lands, every figure below is of release 1.0
+(commit aa4def7), whose top has the old slave.
+
 **Status: release 1.0, signed off by the clean run `signoff-clean-2`
 (record [runs/signoff_clean_2.rst](runs/signoff_clean_2.rst)).** One
 `make release` run from a clean clone with an empty build folder, at eight
@@ -63,8 +69,12 @@ run `signoff-clean` (record [runs/signoff_clean.rst](runs/signoff_clean.rst))
 signed off the lane and missed the top by setup -3.1 ps and hold -1.6 ps at
 SS, before the last two of those changes.
 
-**RTL freeze: commit 56ea5c7.** The RTL has not changed since that commit.
-Both levels' final netlists pass the sign-off command's equivalence and RTL
+**RTL freeze: commit 56ea5c7.** The one RTL change since then is in the AXI
+slave (commit 64dd696): an access whose valids are low at the handshake edge
+is no longer forwarded, because a master reset between the slave's readies
+and that edge still wrote a register (bench `test=reset_axi` failed with
+`BENCH FAIL WINDOW after an AXI reset that came before the write handshake`
+and passes since). The lane's RTL is unchanged. Both levels' final netlists pass the sign-off command's equivalence and RTL
 comparison, the testbench on gates, scan shift and the four-state reset
 check. The placed lane outline is 79.92 by 159.84 um at a measured
 utilization of 53.4% (`lane-final-5`), and the top's die is 716.42 by
@@ -108,7 +118,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through placement with its floorplan check and `signoff run --early`, its views, and the top's synthesis with `--early` |
+| `bash .ci/run` | The test command: model self-tests, the cases against their generator, sign-off of function (lock, design, bench, mutants, coverage) at the top and lock, design and bench at the lane, the lane through placement with its floorplan check and `signoff run --early`, its views, and the top through its floorplan (where the scan flops are swapped in) with `--early` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-gp`, `make lane-place`, `make lane-check` | The lane through global placement or placement, and its floorplan and scan check |
