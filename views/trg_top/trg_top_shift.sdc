@@ -8,8 +8,13 @@ set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# Hold scan_en high: every flop shifts, and the AXI clock gate passes every core_clk pulse.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the SE pin of every scan flop high, so that every flop takes SI. The
+# case analysis is on those pins and not on the scan_en port, because scan_en
+# also drives the SE pin of every clock gate, and with SE held at 1 OpenSTA
+# passes no rising edge through the kit's ICG: every register behind a gate
+# would then be left untimed. With SE free at the gates, the gates pass the
+# clock and every register is timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,8 +28,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Every clocked port
+# scan_en is one: it reaches the clock gates' SE pins, which the case analysis above leaves free.
 set outside [at_mean_arrival core_clk]
-set clocked_inputs [get_ports {lane_data[*] lane_valid[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready trig_arm trig_qualify scan_in[*]}]
+set clocked_inputs [get_ports {lane_data[*] lane_valid[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready trig_arm trig_qualify scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $clocked_inputs
 set_input_delay {*}$outside -min 0 $clocked_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
