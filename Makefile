@@ -156,7 +156,8 @@ top-place: top-floorplan
 	  -i flow/common/scan_stitch.tcl -o $(TOP_RESULTS)/3_place.odb -- $(TOP_FLOW) do-place
 
 # Top through the clock tree, hold repair, global route and its balance, detailed routing, the ECO
-# stage and GDS, with the routed lane's views and layout
+# stage, the hold buffers that sign-off asked for beyond it (flow/trg_top/eco_hold.tcl) and GDS,
+# with the routed lane's views and layout
 top-final: top-place
 	$(TOP_STAGE) top-cts -a top-place -i flow/trg_top/clock.mk $(foreach f,clock clock_taps repair,-i flow/trg_top/$(f).tcl) \
 	  -o $(TOP_RESULTS)/4_1_cts.odb -- $(TOP_FLOW) do-cts
@@ -169,7 +170,10 @@ top-final: top-place
 	$(TOP_STAGE) top-route -a top-route-hold -i flow/trg_top/route_snapshots.tcl -o $(TOP_RESULTS)/5_2_route_pre_eco.odb -- \
 	  bash -c '$(TOP_FLOW) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb'
 	$(MAKE) top-eco
-	$(TOP_STAGE) top-finish -a top-eco $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
+	$(TOP_STAGE) top-eco-hold -a top-eco -i flow/trg_top/eco_hold.tcl -o $(TOP_RESULTS)/5_2_route.odb -- \
+	  bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold && \
+	  grep -q "^eco hold: done" $(TOP_LOGS)/5_2_eco_hold.log'
+	$(TOP_STAGE) top-finish -a top-eco-hold $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
 	  -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -- bash flow/trg_top/finish.sh $(TOP_STEPS)
 
 # ECO of the top on its routed database (5_2_route_pre_eco.odb): extraction, repair in func and in
