@@ -171,7 +171,7 @@ top-final: top-place
 	  bash -c '$(TOP_FLOW) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb'
 	$(MAKE) top-eco
 	$(TOP_STAGE) top-eco-hold -a top-eco -i flow/trg_top/eco_hold.tcl -o $(TOP_RESULTS)/5_2_route.odb -- \
-	  bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold && \
+	  bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=WC && \
 	  grep -q "^eco hold: done" $(TOP_LOGS)/5_2_eco_hold.log'
 	$(TOP_STAGE) top-finish -a top-eco-hold $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
 	  -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -- bash flow/trg_top/finish.sh $(TOP_STEPS)

@@ -1,4 +1,4 @@
-# Top hold fix on the ECO's routed database
+# Top hold and clock slew fix on the ECO's routed database
 
 # Sign-off of run signoff-clean-3 read hold -3.2 ps at SS (-1.6 ps at FF) in func and shift on
 # one endpoint, the SI pin below, from scan_in[34] through two hold buffers. Its register sits
@@ -11,13 +11,67 @@ set hold_pins {
 }
 set hold_cell BUFx2_ASAP7_75t_R
 
+# The same sign-off read 64.4 ps of clock slew at TT (limit 60 ps) at the three registers below,
+# behind the clock gate of global arc 41, 30 to 40 um from their leaf driver, where the ECO had
+# found no nearer leaf. The leaf driver of each and the buffer before it go to SLVT: the kit's
+# Vt flavours share one layout, so the wires stay.
+set slew_pins {
+  {u_global_sequencer.gen_arc\[41\].arc_register\[21\]$_DFF_P_} CLK
+  {u_global_sequencer.gen_arc\[41\].arc_register\[25\]$_DFF_P_} CLK
+  {u_global_sequencer.gen_arc\[41\].arc_register\[20\]$_DFF_P_} CLK
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+set_propagated_clock [all_clocks]
+proc report_slews {label} {
+  foreach {name pin_name} $::slew_pins {
+    set pin [get_pins $name/$pin_name]
+    puts [format "eco hold: %s, slew at SS %.1f ps at %s" $label [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+report_slews "before"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Note each cell's place and each net's pins
+# Swap the clock drivers of the slow clock pins to SLVT
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set output [$net getFirstOutput]] eq "NULL"} {
+    return NULL
+  }
+  return [$output getInst]
+}
+set swapped {}
+foreach {name pin_name} $slew_pins {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco hold: no instance $name"
+  }
+  set driver [driver_of [$inst findITerm $pin_name]]
+  foreach level {leaf parent} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      if {$level eq "leaf"} {
+        error "eco hold: the leaf driver of $name/$pin_name is no buffer"
+      }
+      break
+    }
+    set master [[$driver getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} faster
+    if {$faster ne $master && ![dict exists $swapped [$driver getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $faster]
+      dict set swapped [$driver getName] $faster
+      puts "eco hold: [$driver getName] $master to $faster, $level driver of $name/$pin_name"
+    }
+    set driver [driver_of [$driver findITerm A]]
+  }
+}
+
+report_slews "after the swaps"
+
+# Note each cell's place
 set before_status {}
 foreach inst [$block getInsts] {
   dict set before_status [$inst getName] [$inst getPlacementStatus]
@@ -100,6 +154,6 @@ if {[llength $inserted]} {
     error "eco hold: $violations router violations left (see $drc_file)"
   }
 }
-puts "eco hold: [expr {[llength $inserted] / 2}] buffers inserted"
+puts "eco hold: [expr {[llength $inserted] / 2}] buffers inserted, [dict size $swapped] clock buffers swapped to SLVT"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "eco hold: done"
