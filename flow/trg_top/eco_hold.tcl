@@ -13,8 +13,10 @@ set hold_cell BUFx2_ASAP7_75t_R
 
 # The same sign-off read 64.4 ps of clock slew at TT (limit 60 ps) at the three registers below,
 # behind the clock gate of global arc 41, 30 to 40 um from their leaf driver, where the ECO had
-# found no nearer leaf. The leaf driver of each and the buffer before it go to SLVT: the kit's
-# Vt flavours share one layout, so the wires stay.
+# found no nearer leaf. Their leaf driver becomes a BUFx16f in SLVT and the buffer before it
+# goes to SLVT. A swap to SLVT alone took the slew at SS on the ECO's extraction only from 71.6
+# to 68.0 ps. The resized driver is legalised and its nets are routed again.
+set slew_leaf BUFx16f_ASAP7_75t_SL
 set slew_pins {
   {u_global_sequencer.gen_arc\[41\].arc_register\[21\]$_DFF_P_} CLK
   {u_global_sequencer.gen_arc\[41\].arc_register\[25\]$_DFF_P_} CLK
@@ -36,7 +38,15 @@ report_slews "before"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Swap the clock drivers of the slow clock pins to SLVT
+# Note each cell's place
+set before_status {}
+foreach inst [$block getInsts] {
+  dict set before_status [$inst getName] [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+
+# Resize the leaf clock drivers of the slow clock pins and swap the buffers before them to SLVT
 proc driver_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [set output [$net getFirstOutput]] eq "NULL"} {
@@ -60,6 +70,9 @@ foreach {name pin_name} $slew_pins {
     }
     set master [[$driver getMaster] getName]
     regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} faster
+    if {$level eq "leaf"} {
+      set faster $slew_leaf
+    }
     if {$faster ne $master && ![dict exists $swapped [$driver getName]]} {
       $driver swapMaster [[ord::get_db] findMaster $faster]
       dict set swapped [$driver getName] $faster
@@ -69,16 +82,9 @@ foreach {name pin_name} $slew_pins {
   }
 }
 
-report_slews "after the swaps"
-
-# Note each cell's place
-set before_status {}
-foreach inst [$block getInsts] {
-  dict set before_status [$inst getName] [$inst getPlacementStatus]
-}
+report_slews "after the swaps, on the earlier extraction"
 
 # Insert the buffers
-global_route -start_incremental
 set inserted {}
 foreach {name pin_name} $hold_pins {
   set inst [$block findInst $name]
@@ -110,10 +116,12 @@ foreach {name pin_name} $hold_pins {
   puts "eco hold: [$buffer getName] ($hold_cell) in front of $name/$pin_name"
 }
 
-if {[llength $inserted]} {
+set resized [dict keys [dict filter $swapped value $slew_leaf]]
+if {[llength $inserted] || [llength $resized]} {
   # Legalise the new buffers with every other cell held where it is
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]
+        && !([dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq $slew_leaf)} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -126,9 +134,18 @@ if {[llength $inserted]} {
   }
   check_placement -verbose
 
-  # Take out the wires of the nets on both sides of each buffer
+  # Take out the wires of the nets on both sides of each new or resized buffer
+  set buffers $resized
   foreach {buffer old_net} $inserted {
-    foreach net [list [$block findNet $old_net] [[[$block findInst $buffer] findITerm Y] getNet]] {
+    lappend buffers $buffer
+    set net [$block findNet $old_net]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach buffer $buffers {
+    foreach terminal {A Y} {
+      set net [[[$block findInst $buffer] findITerm $terminal] getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -138,7 +155,7 @@ if {[llength $inserted]} {
 global_route -end_incremental
 
 # Route the touched nets
-if {[llength $inserted]} {
+if {[llength $inserted] || [llength $resized]} {
   set_propagated_clock [all_clocks]
   set drc_file $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt
   detailed_route -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/maze.log \
