@@ -18,7 +18,10 @@ checkout. The lane's layout is that of the earlier clean run
 views and sign-off ran again in the release run. Both levels end in
 SIGNOFF PASS: the lane with 29 checks passed at commit 459f092, and the top
 with 30 at aa4def7. With the release bars, at aa4def7, the lane passes 30
-and the top 31, and every figure but the run times is the same. Where a
+and the top 31, and every figure but the run times is the same. The head has since
+mended the AXI slave and changed the shift SDCs (run ``signoff-clean-3``):
+its lane is signed off with the same figures, and its top is not yet signed
+off, so the top's figures here are those of release 1.0. Where a
 figure is the sign-off command's, the table gives its key in
 ``build/signoff/NAME/report.json``, so that it can be read again.
 
@@ -405,8 +408,11 @@ Power
 Power is the sign-off command's figure at TT in ``func``, with the activity
 of the testbench's sustained workload (``test=workload``, valid on all eight
 lanes in every cycle). The activity comes from a simulation without cell
-delays, so glitch power is left out. The top's analysis counts each lane with
-the power of the lane's own run.
+delays, so glitch power is left out. Each SRAM macro counts the power in its
+typical-only Liberty view plus the figure that the specification's limits
+add to it (2 mW for each ``fakeram7_128x64`` and 4 mW for each
+``fakeram_256x128``). The top counts each lane with the power of the lane's
+own sign-off run.
 
 .. list-table:: Power at TT (``signoff-clean-2``, estimates)
    :header-rows: 1
@@ -414,13 +420,22 @@ the power of the lane's own run.
 
    * - Item
      - Power
-     - Sign-off key
+     - Sign-off key or source
    * - ``trg_lane``, one instance
      - 28.69 mW
      - ``power_mw`` of the lane
+   * - of which the lane's cells
+     - 5.29 mW
+     - ``power_mw`` less ``macro_power_mw``
    * - of which the five SRAM macros
      - 23.40 mW
      - ``macro_power_mw`` of the lane
+   * - of that, the macros' Liberty (2.28 mW each)
+     - 11.40 mW
+     - ``power/instances.tsv`` of the lane
+   * - of that, the limits' added figure
+     - 12.00 mW
+     - ``[power] macro_mw`` of the lane's limits
    * - Eight lanes
      - 229.54 mW
      - ``macro_power_mw`` of the top
@@ -432,12 +447,10 @@ the power of the lane's own run.
      - 242.18 mW
      - ``power_mw`` of the top
 
-The top's analysed 242.18 mW equals the sum of the eight lanes' 229.54 mW
-(eight times 28.69 mW) and the top's own 12.64 mW (8.74 mW internal,
-3.82 mW switching and 0.08 mW leakage), and the top's IR analysis loads the
-same 242 mW. The SRAM power comes from the macros' abstract, typical-only
-Liberty, and it is 187.2 mW of the 242.18 mW, so every power and IR figure
-here is an estimate.
+Each IR figure below loads its level's ``power_mw``: the lane's analysis
+28.69 mW and the top's 242.18 mW. Of the top's figure, 187.2 mW is SRAM
+power (eight times 23.40 mW), and 96 mW of that is the limits' added figure
+rather than a view's, so every power and IR figure here is an estimate.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% inside a lane and
 2.0% in the top, and the drops of the two levels add. Sign-off analyses each

@@ -95,3 +95,6 @@ top-eco-27,trg_top,working tree after c5054f9 (eco.tcl second round) on a copy o
 signoff-clean-2 (lane),trg_lane,"stages to GDS of signoff-clean (96dc0af, 9c16532); views and sign-off 459f092; --release aa4def7; eight threads","make release in the clean clone: views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed), rebuilt 7 of 7",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal to the committed views/trg_lane; stage seconds: views 78, sign-off 579, release 717"
 signoff-clean-2 (top),trg_top,"synthesis to placement c5054f9; tree to views 459f092; sign-off aa4def7; eight threads","make release in the clean clone: top from its tree stage to GDS and views, sign-off (signoff run --record): SIGNOFF PASS, 30 passed, rebuilt 7 of 7",+6.2 (SS),0,"+4.6 (SS), +6.5 (TT), +4.7 (FF) in func; +4.6, +5.7, +0.1 in shift",0,"0 (router: 15766 2295 1339 45 0; ECO router 1844 666 621 42 7 0 without a retry, 27 nets' cut wires taken out); DRC and LVS pass",153585.7 (outline),40494 placed,"global route +0.66 setup, +5.86 hold; ECO func read -13.53 and -5.54 on extraction, 162 cells changed; second round read +6.20 and +4.59 (SS), +4.92 (FF), no change; clock slew 53.7 ps; port skew 18.3 ps; IR 0.38%; 242.2 mW; 4760 hold buffers; stage seconds: cts 217, hold 116, grt 207, route-hold 324, route 4201, eco 5202, finish 303, views 81, sign-off 2391"
 liberty-check-2,trg_top,"scripts/liberty_check.tcl at f9873a0 (flat timing) on the views of signoff-clean-2","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (309 values): lane inputs within 3.0 ps; AXI, trigger and reset inputs equal; latest clock to output within 1.9 ps (scan outputs 6.7 ps); earliest clock to output later in the views by 19.0 to 22.8 ps (SS) and 9.5 to 11.6 ps (FF) on the top's outputs; scan inputs into the lanes off by up to 16.9 ps (SS) and 10.6 ps (FF); about 13 min at 2 threads"
+signoff-clean-3 (lane),trg_lane,"synth 64dd696, floorplan to views 166469f in a second clean clone; views again and sign-off df55688; eight threads","lane rebuilt from an empty build folder, views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed), rebuilt 7 of 7",+110.7 (SS),,+8.7,,0 (router: 12693 2433 1823 71 14 11 11 7 7 0); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal byte for byte to the committed views/trg_lane; 11559 timed endpoints (11512 before: the 47 clock gates' SE pins); stage seconds: synth 132, floorplan 116, place 400, cts 186, grt 195, route 2460, finish 213, views 100, sign-off 1001 and 742, release 735"
+signoff-clean-3 (top),trg_top,"synth 64dd696; floorplan to route 166469f; ECO, finish and views df55688; sign-off ea17c08; eight threads","top rebuilt from an empty build folder with the mended AXI slave and the new shift SDC, views, sign-off (signoff run --record): SIGNOFF FAIL, 28 passed; slack and clocks fail",+1.7 (SS),0,"-3.2 (SS), -1.2 (TT), -1.6 (FF) on one endpoint in func and shift",0,"0 (router: 18170 2975 1918 180 57 2 0; ECO router 1336 701 650 53 15 4 4 0 without a retry, 33 nets' cut wires taken out); DRC and LVS pass",153585.7 (outline),41183 placed,"placed setup -1.0; global route +0.5 setup; ECO func read -13.5 and -9.6 on extraction, 253 cells changed; second round +1.74 and +5.30 (SS), +4.23 (FF), no change; clock slew 64.4 ps at TT at 3 pins (limit 60); port skew 20.7 ps; IR 0.38%; 242.3 mW; 31493 timed endpoints; 5361 hold buffers; stage seconds: synth 90, floorplan 111, place 917, cts 278, hold 189, grt 362, route-hold 469, route 7478, eco 7100, finish 393, views 83"
+liberty-check-3,trg_top,"scripts/liberty_check.tcl on the views of signoff-clean-3's first layout","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (306 values): earliest clock to output later in the views by 18.3 to 22.9 ps (SS) and 8.5 to 11.9 ps (FF) on the top's outputs; scan inputs into the lanes off by up to 9.8 ps (SS)"

@@ -11,20 +11,20 @@ trg_lane,period_ns,1.25
 trg_lane,power_mw,28.6928
 trg_lane,setup_slack_ns,0.110716
 trg_lane,synth_cells,31710
-trg_lane,timed_endpoints,11512
+trg_lane,timed_endpoints,11559
 trg_lane,wire_length_um,211133
 trg_top,bench_lane_words_per_cycle,1
 trg_top,bench_trigger_latency_cycles,11
-trg_top,cell_area_um2,5748.18
+trg_top,cell_area_um2,5835.31
 trg_top,core_area_um2,151305
 trg_top,die_area_um2,153586
 trg_top,excepted_endpoints,8
 trg_top,exceptions,6
-trg_top,hold_slack_ns,0.000118
+trg_top,hold_slack_ns,-0.003203
 trg_top,max_delays_ns,1.25
 trg_top,period_ns,1.25
-trg_top,power_mw,242.183
-trg_top,setup_slack_ns,0.006199
-trg_top,synth_cells,33240
-trg_top,timed_endpoints,31420
-trg_top,wire_length_um,414286
+trg_top,power_mw,242.309
+trg_top,setup_slack_ns,0.001742
+trg_top,synth_cells,32802
+trg_top,timed_endpoints,31493
+trg_top,wire_length_um,429210

@@ -20,19 +20,43 @@ beside the table column, registers, capture).
 
 ![Routed trg_top](doc/top_layout.jpg)
 
-The second picture is the routed `trg_top` of run `signoff-clean-2` (drawn
-by `make top-image`), 716.42 by 214.38 um: the eight partitions in one row,
+The second picture is the routed `trg_top` of run `signoff-clean-3`, its
+first layout of the mended RTL (drawn by `make top-image`), 716.42 by 214.38 um: the eight partitions in one row,
 each lane's gather above it, and the cross-lane compare, global sequencer,
 AXI slave, configuration hub, timestamp and trigger registers at the
 centre of the band under the north pins.
 
-**Open at the head: both levels are being rebuilt and signed off again** on
-the AXI slave that forwards no access without its handshake (commit 64dd696)
-and on shift SDCs that hold the scan flops' SE pins instead of `scan_en`
-(166469f). Until that run lands, every figure below is of release 1.0
-(commit aa4def7), whose top has the old slave.
+**Status at the head: the lane is signed off; the top is not.** The head
+mends the AXI slave, which forwarded an access whose handshake had not
+happened (commit 64dd696), and holds the scan flops' SE pins instead of
+`scan_en` in the shift SDCs of both levels, so that every reader times the
+clock-gated registers (166469f). Run `signoff-clean-3` (record
+[runs/signoff_clean_3.rst](runs/signoff_clean_3.rst)) rebuilt both levels
+from empty build folders at eight threads:
 
-**Status: release 1.0, signed off by the clean run `signoff-clean-2`
+| Level | Sign-off | With `--release` | Layout |
+|---|---|---|---|
+| `trg_lane` | SIGNOFF PASS, 29 passed (commit df55688) | SIGNOFF PASS, 30 passed (df55688) | rebuilt equal to release 1.0's, views equal byte for byte |
+| `trg_top` | SIGNOFF FAIL, 28 passed (ea17c08): slack and clocks | not run | first layout of the mended RTL; the hold step below was still routing when the session ended |
+
+The top's first layout misses hold by 3.2 ps at SS on one endpoint of
+15,631 (`scan_in[34]` into the SI pin of
+`u_global_sequencer.gen_arc[60].arc_register[13]`, a register behind a clock
+gate that the ECO's own sessions read at +5.3 ps), and the clock slew limit
+at TT at three registers of global arc 41 (64.4 ps, limit 60 ps). Every
+other check passes, DRC and LVS included: setup +1.7 ps at SS, 242.3 mW,
+and 31,493 timed endpoints, 73 more than release 1.0's because the SE pins
+of the top's 73 clock gates are now timed. The stage `top-eco-hold`
+(`flow/trg_top/eco_hold.tcl`, commit db3843d) puts one hold buffer in front
+of that SI pin and makes the arc's leaf clock driver a BUFx16f in SLVT (its
+slew at SS on the ECO's extraction went from 71.6 to 60.2 ps), then routes
+the touched nets. Its router was in its first iteration when this was
+written, so neither its result nor a sign-off of it is in. The committed
+views under [views/trg_top](views/trg_top) are those of the first layout,
+and the hold step changes the netlist, so they must be written again after
+it.
+
+**Last signed-off release: release 1.0, by the clean run `signoff-clean-2`
 (record [runs/signoff_clean_2.rst](runs/signoff_clean_2.rst)).** One
 `make release` run from a clean clone with an empty build folder, at eight
 threads and resumed by content between commits, built both levels to GDS
@@ -44,10 +68,8 @@ release bars:
 | `trg_lane` | SIGNOFF PASS, 29 passed (commit 459f092) | SIGNOFF PASS, 30 passed (aa4def7) | 96dc0af and 9c16532 to GDS, views 459f092 |
 | `trg_top` | SIGNOFF PASS, 30 passed (aa4def7) | SIGNOFF PASS, 31 passed (aa4def7) | synthesis to placement c5054f9, tree to views 459f092 |
 
-The release is commit aa4def7, the last commit that the run started from.
-The commits after it add the run's records, the release notes and the
-documents, and change no input of any stage, so `make signoff` at the head
-skips every stage. The committed views under [views/](views/) are held
+The release is commit aa4def7, the last commit that the run started from,
+and its top has the AXI slave mended since. The committed views under [views/](views/) are held
 equal to the rebuild by the sign-off command's `rebuilt` check at both
 levels. The own checks of the run all pass: final check, withdrawn shape, scan shift (36 chains), four-state reset, flat timing and port arrival (the run's summary: 16 passed, 0 failed). The release tables (views with sizes and SHA-256, stage durations, verdicts) are in [doc/release_files.rst](doc/release_files.rst), written by `make release-notes`.
 
@@ -88,6 +110,10 @@ Figures are from the commit named in each row's run, listed in
 
 ## Targets and results
 
+The figures are those of release 1.0 (`signoff-clean-2`). Those of the
+head's top, which is not signed off, are in the status above and in the
+record of `signoff-clean-3`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `signoff-clean-2` sign-off of both levels, bench `test=workload` |
@@ -103,7 +129,7 @@ Figures are from the commit named in each row's run, listed in
 | Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `signoff-clean-2` (`make scan-shift`) |
 | Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs, lane: 4, known in all 100 cycles after reset) | `signoff-clean-2` (`make xcheck`) |
 | Withdrawn shape | in no netlist | absent from both levels' netlists, views and GDS | `signoff-clean-2` (`make withdrawn-check`) |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43%; top 0.38%, each lane counted at its own run's 28.69 mW; estimates on the SRAMs' stated 2 and 4 mW | `signoff-clean-2` sign-off of both levels |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% at the lane's 28.69 mW; top 0.38% at the top's 242.18 mW, each lane counted at its own run's power; estimates, since the SRAMs count their typical-only Liberty plus the limits' 2 or 4 mW each (*Kampot-TRG integration notes*, "Power") | `signoff-clean-2` sign-off of both levels |
 | Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 34,999 placed cells routed; top 33,240 synthesized and 40,494 placed cells; outlines 12,774.4 um2 (lane, goal at most 12,775) and 153,585.7 um2 (top, at most 155,320); the account by unit is in the specification | `signoff-clean-2` sign-off of both levels |
 | Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `signoff-clean-2` sign-off of both levels |
 | Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `signoff-clean-2` sign-off of both levels |
@@ -123,7 +149,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-gp`, `make lane-place`, `make lane-check` | The lane through global placement or placement, and its floorplan and scan check |
 | `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, DEF, SPEF, GDS and the SDC of each mode) |
-| `make top-place`, `make top-final` | The top through placement, and to GDS: the tree, hold repair after it (`flow/trg_top/hold.sh`), the global route with its clock balance and hold steps (`route_hold.sh`), detailed routing, the ECO stage and fill, final report and GDS (`finish.sh`). `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
+| `make top-place`, `make top-final` | The top through placement, and to GDS: the tree, hold repair after it (`flow/trg_top/hold.sh`), the global route with its clock balance and hold steps (`route_hold.sh`), detailed routing, the ECO stage, the hold and clock slew step on its routed database (`eco_hold.tcl`) and fill, final report and GDS (`finish.sh`). `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
 | `make top-eco` | The top's ECO on its routed database (`top-final` runs it): extraction in a session of its own, then in func the clock pin and port-register balance by Vt swaps and moves, slew, setup and hold repair, hold in shift, setup and hold at SS alone and hold at FF alone, each on the extracted parasitics, and the router on the changed nets |
 | `make top-views` | The top's hand-off views in `build/trg_top/views`, as the lane's |
 | `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command at each level, and the own checks below (outside CI). Every stage runs through `scripts/stage.sh` and is skipped while the content of its inputs and the stages before it is unchanged, so an interrupted run resumes from its last finished stage. `SIGNOFF_JOBS` (8) is the one thread count of every stage |
@@ -147,7 +173,19 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top's hold at FF in shift is +0.1 ps (`s_axi_araddr[9]` into
+- The top at the head is not signed off: its first layout misses hold by
+  3.2 ps on one endpoint and the clock slew limit by 4.4 ps at three pins,
+  and the stage that mends both (`top-eco-hold`) has not finished a run.
+  Release 1.0 is the last signed-off top, and it has the AXI slave that
+  forwards an access without its handshake.
+- The lane's timestamp copy is not in step with the top's counter for the
+  first edges after a core reset: a probe read the copy at 1 to 6 while the
+  top counter read 3 to 8 (edges r+4 to r+9), and the two agree from r+10.
+  Words taken from r+4 on get tags and capture times from a copy that is not
+  yet in step. *Kampot-TRG interface*, "Timestamp", says that the copy holds
+  the same value at every edge. Neither the design nor that sentence has
+  been changed.
+- In release 1.0 the top's hold at FF in shift is +0.1 ps (`s_axi_araddr[9]` into
   `u_axi_slave.request_address[7]`). The ECO's steps at SS alone and FF
   alone time func only, and its shift step loads both corners, so no step
   of the flow repairs shift at FF alone, and the margin is what was left.
@@ -160,7 +198,10 @@ The reference documents are the interface specification
   trigger and reset inputs agree within 3.0 ps and the latest clock to
   output within 1.9 ps (6.7 ps on the scan outputs). `make liberty-check`
   (run `liberty-check-2`, flat timing against the release views) fails on
-  these 309 values, and the integration notes give the correction.
+  these 309 values, and the integration notes give the correction. On the
+  views of `signoff-clean-3`'s first layout (run `liberty-check-3`) it fails
+  on 306 values of the same kinds (earliest clock to output 18.3 to 22.9 ps
+  late at SS, scan inputs up to 9.8 ps).
 - The ECO's router ran without the retry in both clean runs after the
   wires cut inside a pin were taken out (26 and 27 nets). The retry in a
   fresh session stays as a logged fallback.
