@@ -116,9 +116,15 @@ slew at SS at the three pins read::
 
 A swap to SLVT alone, tried first in the same stage, gave 68.0 ps there, and
 was stopped for the resize. The stage's router started from the whole
-database and met 255 violations at 60% of its first iteration. The session
-ended before it finished, so the step's layout, its views and a sign-off of
-it are still to come.
+database and ended its first iteration with 387 violations, as the ECO's
+own router had started at 1,336. The run was stopped in its second
+iteration, so the step's layout, its views and a sign-off of it are still
+to come.
+
+The lane's views stage and sign-off ran again at db3843d, whose Makefile
+has the new stage: the views were equal again and the sign-off gave
+SIGNOFF PASS with 29 passed. The test command passed on a clean clone of
+8e383c1 with an empty HOME (10 steps, 0 failed).
 
 Left open
 ---------

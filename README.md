@@ -50,8 +50,9 @@ of the top's 73 clock gates are now timed. The stage `top-eco-hold`
 (`flow/trg_top/eco_hold.tcl`, commit db3843d) puts one hold buffer in front
 of that SI pin and makes the arc's leaf clock driver a BUFx16f in SLVT (its
 slew at SS on the ECO's extraction went from 71.6 to 60.2 ps), then routes
-the touched nets. Its router was in its first iteration when this was
-written, so neither its result nor a sign-off of it is in. The committed
+the touched nets. Its router ended its first iteration with 387
+violations and was stopped in its second, so neither its result nor a
+sign-off of it is in. The committed
 views under [views/trg_top](views/trg_top) are those of the first layout,
 and the hold step changes the netlist, so they must be written again after
 it.
