@@ -156,7 +156,8 @@ top-place: top-floorplan
 	  -i flow/common/scan_stitch.tcl -o $(TOP_RESULTS)/3_place.odb -- $(TOP_FLOW) do-place
 
 # Top through the clock tree, hold repair, global route and its balance, detailed routing, the ECO
-# stage, the hold buffers that sign-off asked for beyond it (flow/trg_top/eco_hold.tcl) and GDS,
+# stage, the hold buffers that sign-off asked for beyond it (flow/trg_top/eco_hold.tcl, then
+# eco_hold_2.tcl for the misses that the first one's faster clock made) and GDS,
 # with the routed lane's views and layout
 top-final: top-place
 	$(TOP_STAGE) top-cts -a top-place -i flow/trg_top/clock.mk $(foreach f,clock clock_taps repair,-i flow/trg_top/$(f).tcl) \
@@ -173,7 +174,10 @@ top-final: top-place
 	$(TOP_STAGE) top-eco-hold -a top-eco -i flow/trg_top/eco_hold.tcl -o $(TOP_RESULTS)/5_2_route.odb -- \
 	  bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=WC && \
 	  grep -q "^eco hold: done" $(TOP_LOGS)/5_2_eco_hold.log'
-	$(TOP_STAGE) top-finish -a top-eco-hold $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
+	$(TOP_STAGE) top-eco-hold-2 -a top-eco-hold -i flow/trg_top/eco_hold_2.tcl -o $(TOP_RESULTS)/5_2_route.odb -- \
+	  bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trg_top/eco_hold_2.tcl RUN_LOG_NAME_STEM=5_2_eco_hold2 CORNERS=WC && \
+	  grep -q "^eco hold 2: done" $(TOP_LOGS)/5_2_eco_hold2.log'
+	$(TOP_STAGE) top-finish -a top-eco-hold-2 $(foreach f,finish.sh report_fast.tcl layer_rc.tcl,-i flow/trg_top/$(f)) -i $(LANE_GDS) \
 	  -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -- bash flow/trg_top/finish.sh $(TOP_STEPS)
 
 # ECO of the top on its routed database (5_2_route_pre_eco.odb): extraction, repair in func and in
