@@ -16,7 +16,7 @@ A bench run is named by its plusarg (``test=NAME``) in the testbench of
 ``trg_top``, and a command number refers to the command list of that run's
 case. All ten bench runs pass at two slots. Covered means that the run
 exists and passes. Open means that the run or script does not exist yet.
-Rows R19 to R23 are covered by the clean run ``signoff-clean-2``.
+Rows R19 to R23 are covered by the clean run ``signoff-clean-2``, and R20 again by ``signoff-clean-3``.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,16 @@ Rows R19 to R23 are covered by the clean run ``signoff-clean-2``.
        in shift at SS on ``top-final-20`` (``s_axi_wdata[12]`` into the AXI
        slave), where the flow's step had read -0.20 ps.
      - High
-     - The shift step on the global route and the flat timing free
-       ``scan_en`` at the ICGs' SE pins after reading the SDC, as the ECO's
-       shift step does. Flat timing counts timed, unconstrained and unclocked
-       endpoints in each mode, fails on any that the SDC does not name with a
-       reason, and equals sign-off's timed endpoints (31,420 in the top and
-       11,512 in the lane).
+     - The shift SDCs of both levels hold the SE pin of every scan flop at
+       1 instead of ``scan_en``, and time ``scan_en`` as an input into the
+       ICGs' SE pins, so the flow's shift steps, the flat timing and an
+       integrator's STA read them unmodified and time every register. Flat
+       timing counts timed, unconstrained and unclocked endpoints in each
+       mode, fails on any that the SDC does not name with a reason, and
+       equals sign-off's timed endpoints (31,493 in the top and 11,559 in
+       the lane, with the clock gates' SE pins).
      - ``make flat-timing`` and sign-off's hold in shift in
-       ``signoff-clean-2`` (both pass). In ``top-s1`` the shift step read -103.64 ps
+       ``signoff-clean-3`` (both pass). In ``top-s1`` the shift step read -103.64 ps
        before its repair and +5.04 ps after.
      - Covered
    * - R21

@@ -11,17 +11,13 @@ interface to the timebase and 36 scan chains. The function of each port and
 register is specified in *Kampot-TRG interface*, and the architecture in
 *Kampot-TRG specification*.
 
-The figures in these notes come from the release run ``signoff-clean-2``
-(release 1.0, commit aa4def7), a ``make release`` run from a clean
-checkout. The lane's layout is that of the earlier clean run
-``signoff-clean`` (the same final database as ``lane-final-5``), and its
-views and sign-off ran again in the release run. Both levels end in
-SIGNOFF PASS: the lane with 29 checks passed at commit 459f092, and the top
-with 30 at aa4def7. With the release bars, at aa4def7, the lane passes 30
-and the top 31, and every figure but the run times is the same. The head has since
-mended the AXI slave and changed the shift SDCs (run ``signoff-clean-3``):
-its lane is signed off with the same figures, and its top is not yet signed
-off, so the top's figures here are those of release 1.0. Where a
+The figures in these notes come from run ``signoff-clean-3`` (release 1.1,
+commit 347b1f5), which rebuilt both levels from empty build folders. The
+lane's views came out equal byte for byte to those of release 1.0. Both
+levels end in SIGNOFF PASS: the lane with 29 checks passed at commit
+2753d93, and the top with 30 at 347b1f5. With the release bars the lane
+passes 30 (2753d93) and the top 31 (347b1f5), and every figure but the run
+times is the same. Where a
 figure is the sign-off command's, the table gives its key in
 ``build/signoff/NAME/report.json``, so that it can be read again.
 
@@ -90,7 +86,7 @@ budgets, and the fast view cannot borrow the slow corner's clock latency.
 The top's views read the lane's Liberty views of the same corner.
 
 The kit's extraction rules hold one corner, so one SPEF serves every corner.
-Sign-off reads the same 72.14 pF of wire in the top at SS, TT and FF
+Sign-off reads the same 75.03 pF of wire in the top at SS, TT and FF
 (``wire_capacitance_{SS,TT,FF}_pf``).
 
 The mode SDCs are the block's own sign-off constraints. They source the
@@ -111,7 +107,7 @@ level's database or its LEF abstract and writes one line per pin (name,
 direction, edge, layer, and the centre of the pin shape in um from the
 level's lower left corner), sorted by edge and then from west to east.
 ``doc/pins_trg_top.csv`` and ``doc/pins_trg_lane.csv`` are generated from the
-final databases of ``signoff-clean-2``, and the first line of each names its
+final databases of ``signoff-clean-3``, and the first line of each names its
 source. The committed LEF abstracts give the same names, layers and
 centres. The top has 198 pins on the north edge and 648 on the south edge,
 and the lane 148 and 81.
@@ -122,7 +118,7 @@ straight below the partition pin that it feeds, and the groups repeat at the
 partition pitch of 90.432 um. Within a lane the data bits run in ascending
 order from west to east, with ``lane_valid`` at the east end.
 
-.. list-table:: Pins of ``trg_top`` (``signoff-clean-2``, die centre at x = 358.209 um)
+.. list-table:: Pins of ``trg_top`` (``signoff-clean-3``, die centre at x = 358.209 um)
    :header-rows: 1
    :widths: 38 10 10 8 34
 
@@ -187,7 +183,7 @@ order from west to east, with ``lane_valid`` at the east end.
      - M5
      - 179.052, 358.092, 358.284, 537.324
 
-.. list-table:: Pins of ``trg_lane`` (``signoff-clean-2``, edge centre at x = 39.96 um)
+.. list-table:: Pins of ``trg_lane`` (``signoff-clean-3``, edge centre at x = 39.96 um)
    :header-rows: 1
    :widths: 38 10 10 8 34
 
@@ -252,7 +248,7 @@ Port budgets
 
 Every budget of the top counts from the mean clock arrival at the registers
 of the port's clock, at each corner, and not from the ``clk`` pin. The
-top's port registers sit at that mean (sign-off reads them within 18.3 ps
+top's port registers sit at that mean (sign-off reads them within 20.7 ps
 of it at SS, ``port_skew_ns``). Inputs are driven by ``BUFx4_ASAP7_75t_R``,
 and outputs load 10 fF (20 fF on ``trig_out``). Every minimum is 0 ps. In
 ``shift`` every clocked port has 4,000 ps outside at 100 MHz.
@@ -301,7 +297,7 @@ The trigger interface has 810 ps outside on each side, because the timebase
 sits across the die and registers these signals late. That leaves 440 ps
 inside the top, which is why the ``trigger_io`` registers sit at the mean
 clock arrival within about 40 um of their pins. At SS, sign-off reads
-+222.5 ps of slack from the ``trig_out`` register to the pin (slack check,
++241.1 ps of slack from the ``trig_out`` register to the pin (slack check,
 item ``output_setup/func/SS``).
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. The SDC bounds the path from
@@ -316,8 +312,8 @@ count from the mean arrival: 600 ps outside on ``lane_*`` (the top's 560 ps
 and 40 ps of feed wire), 750 ps on every other port, and a minimum input
 delay of -50 ps, which keeps the hold margin for the two levels' clock
 residual inside the partition. Flat timing across both levels
-(``make flat-timing``, ``signoff-clean-2``) meets hold at FF on all 1,112
-partition inputs, the worst at +42.3 ps (``lane_data[74]`` of lane 0).
+(``make flat-timing``, ``signoff-clean-3``) meets hold at FF on all 1,112
+partition inputs, the worst at +44.9 ps (``lane_data[74]`` of lane 0).
 
 Clock
 -----
@@ -330,10 +326,10 @@ are synchronous. ``axi_phase`` is high in the ``core_clk`` cycle that ends at
 an ``axi_clk`` rising edge.
 
 The insertion delay from the ``clk`` pin to the registers is large, and it
-changes by 224.6 ps between SS and FF. The table gives the mean arrival of
+changes by 232.1 ps between SS and FF. The table gives the mean arrival of
 each clock at its registers, which is the reference of the port budgets.
 
-.. list-table:: Mean clock arrival at the registers (``func``, ``signoff-clean-2``)
+.. list-table:: Mean clock arrival at the registers (``func``, ``signoff-clean-3``)
    :header-rows: 1
    :widths: 24 14 14 14 34
 
@@ -343,14 +339,14 @@ each clock at its registers, which is the reference of the port budgets.
      - FF
      - Sign-off key
    * - ``trg_top``, ``core_clk``
-     - 586.4 ps
-     - 442.8 ps
-     - 361.9 ps
+     - 602.8 ps
+     - 454.2 ps
+     - 370.7 ps
      - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``
    * - ``trg_top``, ``axi_clk``
-     - 594.9 ps
-     - 445.7 ps
-     - 359.9 ps
+     - 607.7 ps
+     - 454.0 ps
+     - 366.0 ps
      - ``clock_arrival_axi_clk_func_{SS,TT,FF}_ns``
    * - ``trg_lane``, ``core_clk``
      - 235.0 ps
@@ -359,11 +355,11 @@ each clock at its registers, which is the reference of the port budgets.
      - ``clock_arrival_core_clk_func_{SS,TT,FF}_ns``
 
 The lanes' port registers are balanced to the top's mean inside the block
-(``make port-arrival``, ``signoff-clean-2``: -13.6 to +21.4 ps at SS and
--16.4 to +23.6 ps at FF, the top's own port registers -23.6 to +18.5 ps and
--14.8 to +19.1 ps). You balance the chip's registers that exchange data
+(``make port-arrival``, ``signoff-clean-3``: -17.9 to +17.8 ps at SS and
+-10.1 to +19.4 ps at FF, the top's own port registers -23.9 to +20.7 ps and
+-15.4 to +18.1 ps). You balance the chip's registers that exchange data
 with the top's ports against the top's mean arrival, that is the ``clk``
-pin plus 586.4 ps at SS and 361.9 ps at FF, not against the ``clk`` pin. A
+pin plus 602.8 ps at SS and 370.7 ps at FF, not against the ``clk`` pin. A
 chip tree that matches this only at SS leaves the difference of the two
 corners' figures in the port budgets at FF, where hold at the lane and
 trigger inputs counts from a 0 ps minimum. In ``shift`` the arrival is the
@@ -376,7 +372,7 @@ core cycles of one AXI period. Time the master's paths to and from
 ``s_axi_*`` over two core cycles (a multicycle of 2 for setup and 1 for hold),
 with the ``axi_phase`` enable as the written reason. At the pins this gives
 the following windows, counted from the mean arrival of the ``axi_clk``
-registers, which lies 8.4 ps after the ``core_clk`` mean at SS and 1.9 ps
+registers, which lies 4.9 ps after the ``core_clk`` mean at SS and 4.8 ps
 before it at FF.
 
 .. list-table::
@@ -414,7 +410,7 @@ add to it (2 mW for each ``fakeram7_128x64`` and 4 mW for each
 ``fakeram_256x128``). The top counts each lane with the power of the lane's
 own sign-off run.
 
-.. list-table:: Power at TT (``signoff-clean-2``, estimates)
+.. list-table:: Power at TT (``signoff-clean-3``, estimates)
    :header-rows: 1
    :widths: 44 16 40
 
@@ -439,16 +435,16 @@ own sign-off run.
    * - Eight lanes
      - 229.54 mW
      - ``macro_power_mw`` of the top
-   * - Top's own logic (clock 5.73, sequential 5.60, combinational 1.31 mW)
-     - 12.64 mW
+   * - Top's own logic (clock 5.79, sequential 5.60, combinational 1.38 mW)
+     - 12.77 mW
      - ``internal_power_mw`` + ``switching_power_mw`` + ``leakage_power_mw``
        of the top
    * - ``trg_top`` in all
-     - 242.18 mW
+     - 242.31 mW
      - ``power_mw`` of the top
 
 Each IR figure below loads its level's ``power_mw``: the lane's analysis
-28.69 mW and the top's 242.18 mW. Of the top's figure, 187.2 mW is SRAM
+28.69 mW and the top's 242.31 mW. Of the top's figure, 187.2 mW is SRAM
 power (eight times 23.40 mW), and 96 mW of that is the limits' added figure
 rather than a view's, so every power and IR figure here is an estimate.
 
@@ -457,7 +453,7 @@ The static IR-drop limit of 3% per rail is shared as 1.0% inside a lane and
 rail with the supply held ideal at the level's supply pins (33 M9 straps per
 rail in the top, 90 M6 pin shapes per rail in the lane).
 
-.. list-table:: Static IR drop (``signoff-clean-2``, estimates)
+.. list-table:: Static IR drop (``signoff-clean-3``, estimates)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -467,7 +463,7 @@ rail in the top, 90 M6 pin shapes per rail in the lane).
      - Sign-off item
    * - ``trg_top`` (limit 2.0%), each lane at 28.69 mW
      - 0.38% (2.66 mV)
-     - 0.28% (1.97 mV)
+     - 0.29% (2.04 mV)
      - ``drop/VDD``, ``drop/VSS`` (``ir_drop_pct`` is the larger)
    * - ``trg_lane`` (limit 1.0%)
      - 0.42% (2.93 mV)
@@ -475,7 +471,7 @@ rail in the top, 90 M6 pin shapes per rail in the lane).
      - ``drop/VDD``, ``drop/VSS``
    * - Sum of the levels
      - 0.80%
-     - 0.71%
+     - 0.72%
      -
 
 The top's supply pins are its M8 and M9 straps (``flow/trg_top/pdn.tcl``).
@@ -502,7 +498,7 @@ asserted. Hold each reset for at least four core cycles of running clock.
 At power-up, start ``clk`` and assert both resets together. The top releases
 its AXI domain at the start of an AXI period, one period after the divider
 starts, so ``axi_rst_n`` needs no alignment at the pin. In the four-state
-simulation of the final netlists (``make xcheck``, ``signoff-clean-2``),
+simulation of the final netlists (``make xcheck``, ``signoff-clean-3``),
 ``trig_out``, ``axi_phase`` and the five AXI valid and ready outputs are
 known in all 100 simulated cycles after a four-cycle reset from power-up.
 
@@ -534,7 +530,7 @@ test enable and makes ``axi_clk`` equal to ``core_clk``. The ASAP7 scan flop
 has only an inverted output, so some chains invert from ``scan_in`` to
 ``scan_out``. The lengths below are traced from the final netlists, and
 every chain shifted with no mismatch (``make scan-shift``,
-``signoff-clean-2``).
+``signoff-clean-3``).
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +563,8 @@ both levels (the top's and the lane's final netlists, the top's SPEF and the
 lane's SPEF on every lane instance), one corner a session, with the views'
 clock-only SDC. It compares each port's worst setup and hold requirement and
 its latest and earliest clock-to-output arrival, and fails on any value that
-differs by more than 5 ps. Run ``liberty-check-2`` read the release views
-and fails on 309 values. The table gives the largest difference in each
+differs by more than 5 ps. Run ``liberty-check-4`` read the release views
+and fails on 306 values. The table gives the largest difference in each
 group (view less flat, in ps).
 
 .. list-table::
@@ -585,36 +581,37 @@ group (view less flat, in ps).
      - 0.0
      - 0.0
    * - ``trig_out``, ``axi_phase`` and AXI outputs, latest clock to output
-     - -1.9 (``s_axi_rdata[24]``)
-     - -1.6 (``s_axi_rdata[24]``)
+     - -1.8 (``s_axi_rdata[18]``)
+     - -1.6 (``s_axi_rdata[18]``)
    * - ``scan_out``, latest clock to output
-     - -6.7 (``scan_out[8]``)
-     - -1.6 (``scan_out[12]``)
+     - -8.9 (``scan_out[14]``)
+     - -3.7 (``scan_out[14]``)
    * - ``trig_out``, ``axi_phase`` and AXI outputs, earliest clock to output
-     - +19.0 (``trig_out``) to +20.2 (``s_axi_awready``)
-     - +9.5 (``s_axi_awready``) to +10.7 (``axi_phase``)
+     - +18.2 (``trig_out``) to +20.3 (``s_axi_awready``)
+     - +9.2 (``trig_out``) to +9.7 (``axi_phase``)
    * - ``scan_out``, earliest clock to output
-     - +22.8 (``scan_out[32]``)
-     - +11.6 (``scan_out[32]``)
+     - +25.4 (``scan_out[32]``)
+     - +12.7 (``scan_out[32]``)
    * - ``scan_in``, setup
-     - -16.9 (``scan_in[19]``)
-     - -10.6 (``scan_in[18]``)
+     - -12.4 (``scan_in[16]``)
+     - -10.4 (``scan_in[14]``)
    * - ``scan_in``, hold
-     - +15.6 (``scan_in[18]``)
-     - +9.9 (``scan_in[18]``)
+     - +14.5 (``scan_in[16]``)
+     - +9.8 (``scan_in[14]``)
 
 The view writer gives each output one clock-to-output arc, built from the
 late arrival, so the views' earliest clock to output is later than flat
 timing at every output. A hold check at your receiving register read from
-the views is optimistic by that much: take 23 ps off the views' earliest
-clock to output at SS and 12 ps at FF, or time those outputs from the
+the views is optimistic by that much: take 26 ps off the views' earliest
+clock to output at SS and 13 ps at FF, or time those outputs from the
 netlists and SPEF of both levels. The latest clock to output in the views is
-early by at most 1.9 ps, and by 6.7 ps on ``scan_out`` at SS, so add 2 ps
-(7 ps on ``scan_out`` at SS) to it for setup at your register.
+early by at most 1.8 ps, and by 8.9 ps on ``scan_out`` at SS (3.7 ps at FF),
+so add 2 ps (9 ps on ``scan_out`` at SS, 4 ps at FF) to it for setup at
+your register.
 
 The scan inputs run into the lanes, and their setup requirement in the
-views is up to 16.9 ps (SS) and 10.6 ps (FF) smaller than in flat timing,
-so add 17 ps at SS and 11 ps at FF to the views' setup requirement on
+views is up to 12.4 ps (SS) and 10.4 ps (FF) smaller than in flat timing,
+so add 13 ps at SS and 11 ps at FF to the views' setup requirement on
 ``scan_in``. Their hold requirement in the views is the larger, so a hold
 check read from the views is pessimistic there. The cause of the
 difference on the scan ports has not been traced.
@@ -642,15 +639,15 @@ are estimates:
 
 The other limitations that concern you:
 
-* In ``shift`` at FF, sign-off reads +0.1 ps of hold slack in the top
-  (``hold_slack_shift_FF_ns``, from ``s_axi_araddr[9]`` to
-  ``u_axi_slave.request_address[7]``) against the 0 ps minimum input delay
-  of the shift SDC. No step of the flow repairs ``shift`` at FF alone, so
-  the margin is what the repair of the other modes and corners left. In
+* In ``shift`` at FF, sign-off reads +3.7 ps of hold slack in the top
+  (``hold_slack_shift_FF_ns``, from ``s_axi_bready`` to
+  ``u_axi_slave.s_axi_bvalid``) against the 0 ps minimum input delay of the
+  shift SDC. No step of the flow repairs ``shift`` at FF alone, so the
+  margin is what the repair of the other modes and corners left. In
   ``shift`` an ``s_axi_*`` input must not change before the top's mean
-  clock arrival after a shift edge, because the block has no hold margin
-  to spare there.
-* The top's Liberty views differ from flat timing by more than 5 ps on 309
-  port values (``liberty-check-2``, section "Top Liberty against flat
+  clock arrival after a shift edge, because the block has little hold
+  margin to spare there.
+* The top's Liberty views differ from flat timing by more than 5 ps on 306
+  port values (``liberty-check-4``, section "Top Liberty against flat
   timing"). Apply the corrections given there, or time the ports from the
   netlists and SPEF.

@@ -799,7 +799,7 @@ by name and by load, then the taps, macros and partitions.
      - 31,715
      - 31,927
 
-.. list-table:: Top's own logic (run ``top-final-25``, placement of ``top-final-18``)
+.. list-table:: Top's own logic (run ``signoff-clean-3``)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -807,26 +807,26 @@ by name and by load, then the taps, macros and partitions.
      - Synthesized cells
      - Placed cells
    * - ``lane_gather``, eight slices
-     - 14,551
-     - 14,973
+     - 14,304
+     - 14,783
    * - ``global_sequencer``
-     - 9,036
-     - 8,817
+     - 8,905
+     - 8,736
    * - ``xlane_compare``
-     - 7,072
-     - 7,062
+     - 7,002
+     - 7,259
    * - ``cfg_hub``
-     - 1,713
-     - 1,816
+     - 1,736
+     - 1,851
    * - ``axi_slave``
-     - 450
-     - 462
+     - 458
+     - 472
    * - ``trigger_io``
-     - 210
-     - 197
+     - 191
+     - 181
    * - ``timestamp``
-     - 182
      - 180
+     - 175
    * - ``clock_reset``
      - 18
      - 19
@@ -834,21 +834,21 @@ by name and by load, then the taps, macros and partitions.
      - 8
      - 804
    * - Cells
-     - 33,240
-     - 34,330
+     - 32,802
+     - 34,280
    * - Taps
      -
      - 3,096
    * - Instances, against the estimate of 16,000
-     - 33,240
-     - 37,426
+     - 32,802
+     - 37,376
 
 The placed counts differ from the synthesized ones because placement takes
-out synthesis's buffers (3,073 in the lane and 2,283 in the top) and then
-buffers the ports, long wires and slew again. Placed, the block holds 8 by 31,927 and 37,426, which is 292,842
-instances with the 40 macros. After the clock tree and hold repair the final
-databases hold 34,999 cells per lane and 40,032 in the top, taps and macros
-aside.
+out synthesis's buffers (3,073 in the lane and 2,233 in the top) and then
+buffers the ports, long wires and slew again. Placed, the block holds 8 by 31,927 and 37,376, which is 292,792
+instances besides the 40 macros. After the clock tree, hold repair and the
+top's ECO and hold steps, the sign-off command counts 34,999 placed cells
+per lane and 41,186 in the top (``placed_cells``, ``signoff-clean-3``).
 
 The lane is 32% above its estimate at the smallest accepted slot count. The
 aligner and the decoder are larger than planned, because the block-sync

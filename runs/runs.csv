@@ -98,3 +98,7 @@ liberty-check-2,trg_top,"scripts/liberty_check.tcl at f9873a0 (flat timing) on t
 signoff-clean-3 (lane),trg_lane,"synth 64dd696, floorplan to views 166469f in a second clean clone; views again and sign-off df55688; eight threads","lane rebuilt from an empty build folder, views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed), rebuilt 7 of 7",+110.7 (SS),,+8.7,,0 (router: 12693 2433 1823 71 14 11 11 7 7 0); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal byte for byte to the committed views/trg_lane; 11559 timed endpoints (11512 before: the 47 clock gates' SE pins); stage seconds: synth 132, floorplan 116, place 400, cts 186, grt 195, route 2460, finish 213, views 100, sign-off 1001 and 742, release 735"
 signoff-clean-3 (top),trg_top,"synth 64dd696; floorplan to route 166469f; ECO, finish and views df55688; sign-off ea17c08; eight threads","top rebuilt from an empty build folder with the mended AXI slave and the new shift SDC, views, sign-off (signoff run --record): SIGNOFF FAIL, 28 passed; slack and clocks fail",+1.7 (SS),0,"-3.2 (SS), -1.2 (TT), -1.6 (FF) on one endpoint in func and shift",0,"0 (router: 18170 2975 1918 180 57 2 0; ECO router 1336 701 650 53 15 4 4 0 without a retry, 33 nets' cut wires taken out); DRC and LVS pass",153585.7 (outline),41183 placed,"placed setup -1.0; global route +0.5 setup; ECO func read -13.5 and -9.6 on extraction, 253 cells changed; second round +1.74 and +5.30 (SS), +4.23 (FF), no change; clock slew 64.4 ps at TT at 3 pins (limit 60); port skew 20.7 ps; IR 0.38%; 242.3 mW; 31493 timed endpoints; 5361 hold buffers; stage seconds: synth 90, floorplan 111, place 917, cts 278, hold 189, grt 362, route-hold 469, route 7478, eco 7100, finish 393, views 83"
 liberty-check-3,trg_top,"scripts/liberty_check.tcl on the views of signoff-clean-3's first layout","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (306 values): earliest clock to output later in the views by 18.3 to 22.9 ps (SS) and 8.5 to 11.9 ps (FF) on the top's outputs; scan inputs into the lanes off by up to 9.8 ps (SS)"
+top-hold-probe,trg_top,"81aafa6 (layout after top-eco-hold), signoff run --only slack,clocks,electrical with its own --out","the sign-off command's timing alone on the first hold step's layout: slack fails, clocks and electrical pass",+1.9 (SS),,"-0.1 (FF) in func and shift, one endpoint: gen_arc[27].arc_register[26] into gen_arc[41].arc_register[26]/SI; next +2.8 (FF, shift)",,,,,"clock slew passes (was 64.4 ps at TT); the step's router reached 0 violations in its seventh iteration (387 317 315 18 3 3 0, 80 minutes); stage seconds: eco-hold 4885, finish 278, views 73"
+signoff-clean-3 (top final),trg_top,"synth 64dd696; floorplan to route 166469f; ECO df55688; eco-hold 81aafa6; eco-hold-2, finish and views 2753d93; sign-off and --release 347b1f5; eight threads","second hold step, views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS, 30 passed; SIGNOFF PASS with the release bars, 31 passed",+1.9 (SS),0,"+5.4 (SS), +4.0 (TT), +3.8 (FF) in func; +5.4, +4.0, +3.7 in shift",0,"0 (eco-hold-2 router: 275 275 275 14 4 0, 57 minutes); DRC and LVS pass",153585.7 (outline),41186 placed,"flow report after fill: setup +1.92, hold at FF +4.13; clock slew 59.5 ps; port skew 20.7 ps; IR 0.38%; 242.31 mW; 31493 timed endpoints; 5364 hold buffers; SLVT 9.2%; own checks: final-check, withdrawn, scan shift, xcheck, port arrival pass, flat timing passes (hold +2.3 FF shift, +2.5 FF func; lane inputs +44.9 at FF; endpoints equal to sign-off's; its first attempt failed because it ran before the sign-off report had its endpoint count); stage seconds: eco-hold-2 3455, finish 245, views 67, sign-off 1985, release 2052"
+signoff-clean-3 (lane again),trg_lane,"2753d93 (Makefile gained the second hold step, an input of the views stage); eight threads","views, sign-off (signoff run --record) and signoff run --release again: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed)",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal to the committed views/trg_lane; stage seconds: views 71, sign-off 554, release 541"
+liberty-check-4,trg_top,"scripts/liberty_check.tcl at 347b1f5 on the views of release 1.1","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (306 values): earliest clock to output later in the views by 18.2 to 20.3 ps (SS) and 9.2 to 9.7 ps (FF) on the top's outputs, up to 25.4 and 12.7 ps on scan_out; scan inputs into the lanes off by up to 14.5 ps (SS) and 10.4 ps (FF); latest clock to output within 1.8 ps (8.9 ps on scan_out at SS)"

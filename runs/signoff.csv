@@ -15,16 +15,16 @@ trg_lane,timed_endpoints,11559
 trg_lane,wire_length_um,211133
 trg_top,bench_lane_words_per_cycle,1
 trg_top,bench_trigger_latency_cycles,11
-trg_top,cell_area_um2,5835.31
+trg_top,cell_area_um2,5835.67
 trg_top,core_area_um2,151305
 trg_top,die_area_um2,153586
 trg_top,excepted_endpoints,8
 trg_top,exceptions,6
-trg_top,hold_slack_ns,-0.003203
+trg_top,hold_slack_ns,0.003672
 trg_top,max_delays_ns,1.25
 trg_top,period_ns,1.25
 trg_top,power_mw,242.309
-trg_top,setup_slack_ns,0.001742
+trg_top,setup_slack_ns,0.001924
 trg_top,synth_cells,32802
 trg_top,timed_endpoints,31493
-trg_top,wire_length_um,429210
+trg_top,wire_length_um,429260

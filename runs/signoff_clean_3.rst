@@ -42,6 +42,15 @@ Stage durations
    * - top-eco, -finish, views (first layout)
      - df55688
      - 7,100, 393, 83
+   * - top-eco-hold, -finish, views
+     - 81aafa6
+     - 4,885, 278, 73
+   * - top-eco-hold-2, -finish, views
+     - 2753d93
+     - 3,455, 245, 67
+   * - signoff-top (final layout)
+     - 347b1f5
+     - 1,985
 
 Lane
 ----
@@ -101,36 +110,110 @@ later than flat timing at SS on the top's outputs, and the scan inputs into
 the lanes differ by up to 9.8 ps. Flat timing and port arrival were not run
 on this layout.
 
-Hold and clock slew step
-------------------------
+Hold and clock slew steps
+-------------------------
 
-The new stage ``top-eco-hold`` (``flow/trg_top/eco_hold.tcl``) runs after
-the ECO on its routed database. It puts one BUFx2 in front of the SI pin
-above, makes the leaf clock driver of arc 41's registers a BUFx16f in SLVT
-and the buffer before it SLVT, legalises the two changed cells with every
-other cell locked, and routes the touched nets. On the ECO's extraction the
-slew at SS at the three pins read::
+The stage ``top-eco-hold`` (``flow/trg_top/eco_hold.tcl``) runs after the
+ECO on its routed database. It puts one BUFx2 in front of the SI pin above,
+makes the leaf clock driver of arc 41's registers a BUFx16f in SLVT and the
+buffer before it SLVT, legalises the two changed cells with every other
+cell locked, and routes the touched nets. On the ECO's extraction the slew
+at SS at the three pins read::
 
     eco hold: before, slew at SS 71.6 ps at u_global_sequencer.gen_arc[41].arc_register[21]$_DFF_P_/CLK
     eco hold: after the swaps, on the earlier extraction, slew at SS 60.2 ps at u_global_sequencer.gen_arc[41].arc_register[21]$_DFF_P_/CLK
 
-A swap to SLVT alone, tried first in the same stage, gave 68.0 ps there, and
-was stopped for the resize. The stage's router started from the whole
-database and ended its first iteration with 387 violations, as the ECO's
-own router had started at 1,336. The run was stopped in its second
-iteration, so the step's layout, its views and a sign-off of it are still
-to come.
+A swap to SLVT alone, tried first in the same stage, gave 68.0 ps there. The
+first attempt of the stage was stopped in its router's second iteration
+when the previous session ended. Run again from the same database
+(commit 81aafa6), its router started from the whole database and reached
+0 violations in its seventh iteration (387, 317, 315, 18, 3, 3, 0) after
+80 minutes, and the stage took 4,885 s.
 
-The lane's views stage and sign-off ran again at db3843d, whose Makefile
-has the new stage: the views were equal again and the sign-off gave
-SIGNOFF PASS with 29 passed. The test command passed on a clean clone of
-8e383c1 with an empty HOME (10 steps, 0 failed).
+The sign-off command's timing alone (``signoff run --only
+slack,clocks,electrical``, run ``top-hold-probe``) on that layout passed the
+clock slew check, and read one hold miss at FF in both modes::
+
+    fail hold/func/FF: -0.000115 ns (at least 0), u_global_sequencer.gen_arc[27].arc_register[26]$_DFF_P_/QN to u_global_sequencer.gen_arc[41].arc_register[26]$_DFF_P_/SI; 1 of 15631 endpoints miss
+
+The capturing register is one of arc 41's, whose clock the step had
+changed. Its SI pin had not been among the five worst hold endpoints of
+``core_clk`` at FF in the first layout (the fifth read +4.4 ps), and the
+same hop into register 6 of arc 41 now read +3.4 ps. A second stage,
+``top-eco-hold-2`` (``flow/trg_top/eco_hold_2.tcl``, commit 2753d93), puts
+one BUFx2 in front of each of the two SI pins, since both lay under the
+ECO's 5 ps hold aim, and routes their nets in the same way. Its router
+reached 0 violations in its sixth iteration (275, 275, 275, 14, 4, 0) after
+57 minutes, and the stage took 3,455 s. It runs after the first stage rather than merging into it,
+so that ``make`` from an empty build folder repeats the same two steps. The
+flow's own report after fill read setup +1.92 ps at SS and hold +4.13 ps at
+FF.
+
+.. list-table:: The top's sign-off timing before and after the hold steps
+   :header-rows: 1
+
+   * - Figure
+     - First layout (ea17c08)
+     - After ``top-eco-hold`` (probe)
+     - Final layout (347b1f5)
+   * - Setup at SS
+     - +1.7 ps
+     - +1.9 ps
+     - +1.9 ps
+   * - Worst hold (corner)
+     - -3.2 ps (SS)
+     - -0.1 ps (FF)
+     - +3.7 ps (FF, ``shift``)
+   * - Clock slew at TT
+     - 64.4 ps
+     - passes
+     - 59.5 ps
+
+Sign-off of the final layout
+----------------------------
+
+The views of the final layout are committed at 347b1f5, and the top's
+sign-off there ends in::
+
+    SIGNOFF PASS trg_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Hold is +5.4 ps at SS, +4.0 ps at TT and +3.8 ps at FF in ``func``, and
++5.4, +4.0 and +3.7 ps in ``shift`` (``s_axi_bready`` into
+``u_axi_slave.s_axi_bvalid``). Setup is +1.9 ps at SS. Clock slew is 59.5 ps,
+port skew 20.7 ps, IR 0.38% (VDD) and 0.29% (VSS), power 242.31 mW, DRC and
+LVS clean, 41,186 placed cells with 5,364 hold buffers, and 31,493 timed
+endpoints. With ``--release`` at the same commit it ends in SIGNOFF PASS
+with 31 passed, and its figures lie within the record's bounds. The run is
+release 1.1, and ``make release-notes`` wrote its tables from this build
+folder.
+
+Because the Makefile gained the second stage, and the Makefile is an input
+of the views stages, the lane's views and sign-off ran again at 2753d93:
+the views were equal to the committed ones, the sign-off gave SIGNOFF PASS
+with 29 passed, and with ``--release`` SIGNOFF PASS with 30 passed. The
+same had happened at db3843d, when the first hold step came in (views
+equal, SIGNOFF PASS with 29 passed).
+
+The own checks on the final layout: final check (SLVT 9.2% of the top's
+cells), withdrawn shape, scan shift (36 chains, 0 mismatches), the
+four-state reset check and port arrival pass. Flat timing of both levels
+passes in both modes at SS and FF: hold is +2.3 ps at FF in ``shift`` and
++2.5 ps in ``func``, 1.4 and 1.3 ps under sign-off's reading through the
+lane views, and every lane input meets hold at FF (worst +44.9 ps,
+``lane_data[74]`` of lane 0). Its first attempt ran while the top's
+sign-off was still running, and failed because the sign-off report held no
+endpoint count yet. It passed when run again after sign-off. ``make
+liberty-check`` (run ``liberty-check-4``) fails on 306 values of the same
+kinds as before: the views' earliest clock to output lies 18.2 to 20.3 ps
+later than flat timing at SS on the top's outputs (25.4 ps on
+``scan_out[32]``), and the scan inputs differ by up to 14.5 ps.
 
 Left open
 ---------
 
-* The top at the head is not signed off, and no release was made from this
-  run. Release 1.0 (``signoff-clean-2``) stays the last signed-off top.
-* ``views/trg_top`` holds the first layout's views, which the hold step
-  changes.
-* Flat timing and port arrival were not run on the new top.
+* Flat timing and port arrival were run on the final layout only, not on
+  the first layout or the probe's.
+* ``make liberty-check`` fails on 306 values (run ``liberty-check-4``), of
+  the same kinds as before.
+* The two hold steps name their pins from this layout's sign-off, so a new
+  layout needs its own list.

@@ -24,7 +24,8 @@ STAGES = {
     "trg_lane": ("lane-synth", "lane-floorplan", "lane-place", "lane-cts", "lane-grt", "lane-route",
                  "lane-finish", "lane-views-6_final", "signoff-lane", "release-lane"),
     "trg_top": ("top-synth", "top-floorplan", "top-place", "top-cts", "top-hold", "top-grt",
-                "top-route-hold", "top-route", "top-eco", "top-finish", "top-views", "signoff-top", "release-top"),
+                "top-route-hold", "top-route", "top-eco", "top-eco-hold", "top-eco-hold-2", "top-finish", "top-views",
+                "signoff-top", "release-top"),
 }
 
 

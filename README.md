@@ -20,84 +20,65 @@ beside the table column, registers, capture).
 
 ![Routed trg_top](doc/top_layout.jpg)
 
-The second picture is the routed `trg_top` of run `signoff-clean-3`, its
-first layout of the mended RTL (drawn by `make top-image`), 716.42 by 214.38 um: the eight partitions in one row,
+The second picture is the routed `trg_top` of run `signoff-clean-3`
+(release 1.1, drawn by `make top-image`), 716.42 by 214.38 um: the eight partitions in one row,
 each lane's gather above it, and the cross-lane compare, global sequencer,
 AXI slave, configuration hub, timestamp and trigger registers at the
 centre of the band under the north pins.
 
-**Status at the head: the lane is signed off; the top is not.** The head
-mends the AXI slave, which forwarded an access whose handshake had not
-happened (commit 64dd696), and holds the scan flops' SE pins instead of
-`scan_en` in the shift SDCs of both levels, so that every reader times the
-clock-gated registers (166469f). Run `signoff-clean-3` (record
-[runs/signoff_clean_3.rst](runs/signoff_clean_3.rst)) rebuilt both levels
-from empty build folders at eight threads:
-
-| Level | Sign-off | With `--release` | Layout |
-|---|---|---|---|
-| `trg_lane` | SIGNOFF PASS, 29 passed (commit df55688) | SIGNOFF PASS, 30 passed (df55688) | rebuilt equal to release 1.0's, views equal byte for byte |
-| `trg_top` | SIGNOFF FAIL, 28 passed (ea17c08): slack and clocks | not run | first layout of the mended RTL; the hold step below was still routing when the session ended |
-
-The top's first layout misses hold by 3.2 ps at SS on one endpoint of
-15,631 (`scan_in[34]` into the SI pin of
-`u_global_sequencer.gen_arc[60].arc_register[13]`, a register behind a clock
-gate that the ECO's own sessions read at +5.3 ps), and the clock slew limit
-at TT at three registers of global arc 41 (64.4 ps, limit 60 ps). Every
-other check passes, DRC and LVS included: setup +1.7 ps at SS, 242.3 mW,
-and 31,493 timed endpoints, 73 more than release 1.0's because the SE pins
-of the top's 73 clock gates are now timed. The stage `top-eco-hold`
-(`flow/trg_top/eco_hold.tcl`, commit db3843d) puts one hold buffer in front
-of that SI pin and makes the arc's leaf clock driver a BUFx16f in SLVT (its
-slew at SS on the ECO's extraction went from 71.6 to 60.2 ps), then routes
-the touched nets. Its router ended its first iteration with 387
-violations and was stopped in its second, so neither its result nor a
-sign-off of it is in. The committed
-views under [views/trg_top](views/trg_top) are those of the first layout,
-and the hold step changes the netlist, so they must be written again after
-it.
-
-**Last signed-off release: release 1.0, by the clean run `signoff-clean-2`
-(record [runs/signoff_clean_2.rst](runs/signoff_clean_2.rst)).** One
-`make release` run from a clean clone with an empty build folder, at eight
-threads and resumed by content between commits, built both levels to GDS
-and views and gave SIGNOFF PASS at both levels, with and without the
+**Release 1.1: both levels are signed off, by run `signoff-clean-3` (record
+[runs/signoff_clean_3.rst](runs/signoff_clean_3.rst)).** The run rebuilt
+both levels from empty build folders at eight threads, resumed by content
+between commits, and gave SIGNOFF PASS at both levels with and without the
 release bars:
 
 | Level | Sign-off | With `--release` | Stages at |
 |---|---|---|---|
-| `trg_lane` | SIGNOFF PASS, 29 passed (commit 459f092) | SIGNOFF PASS, 30 passed (aa4def7) | 96dc0af and 9c16532 to GDS, views 459f092 |
-| `trg_top` | SIGNOFF PASS, 30 passed (aa4def7) | SIGNOFF PASS, 31 passed (aa4def7) | synthesis to placement c5054f9, tree to views 459f092 |
+| `trg_lane` | SIGNOFF PASS, 29 passed (commit 2753d93) | SIGNOFF PASS, 30 passed (2753d93) | synthesis 64dd696, floorplan to GDS 166469f, views 2753d93 (equal byte for byte to release 1.0's) |
+| `trg_top` | SIGNOFF PASS, 30 passed (347b1f5) | SIGNOFF PASS, 31 passed (347b1f5) | synthesis 64dd696, floorplan to route 166469f, ECO df55688, first hold step 81aafa6, second hold step 2753d93, views 347b1f5 |
 
-The release is commit aa4def7, the last commit that the run started from,
-and its top has the AXI slave mended since. The committed views under [views/](views/) are held
-equal to the rebuild by the sign-off command's `rebuilt` check at both
-levels. The own checks of the run all pass: final check, withdrawn shape, scan shift (36 chains), four-state reset, flat timing and port arrival (the run's summary: 16 passed, 0 failed). The release tables (views with sizes and SHA-256, stage durations, verdicts) are in [doc/release_files.rst](doc/release_files.rst), written by `make release-notes`.
+The release is commit 347b1f5, the commit of the top's sign-off and release
+run. Against release 1.0 it mends the AXI slave, which forwarded an access
+whose handshake had not happened (commit 64dd696), and its shift SDCs hold
+the scan flops' SE pins instead of `scan_en`, so that every reader times the
+clock-gated registers (166469f). Both levels now time the SE pins of their
+clock gates (the lane 11,559 endpoints, the top 31,493). After the ECO, two scripted
+steps on the routed database (`top-eco-hold`, `flow/trg_top/eco_hold.tcl`,
+and `top-eco-hold-2`, `eco_hold_2.tcl`) add three hold buffers and resize
+the leaf clock driver of global arc 41 and the buffer above it. Each
+routes only the touched nets and requires 0 router violations.
 
-The top's worst slacks are setup +6.2 ps at SS and hold +0.1 ps at FF in
-shift (+4.6 ps at SS in func), with every sign-off check passing: routing
-(0 violations, the ECO's router without a retry), DRC, LVS, clock slew
-53.7 ps, port skew 18.3 ps, IR 0.38%, 242.2 mW, and no barred cell. The
-flow changes behind this run, each fixed at its cause, are recorded in
-[runs/closure.rst](runs/closure.rst): every repair session sets the flow's
-dont_use list, the own shift sessions time the clock-gated registers, the
-ECO's router fails on any violation left and takes out beforehand the
-wires cut inside a pin that stopped it with DRT-1231, the balance on the
-global route reads clock wires with layer RC fitted to extraction, the AXI
-clock's paths are timed in sessions of one corner after every clock
-change, the clock gates hang on the register tree, the ECO repairs again
-on its routed database extracted anew, stages restart by the content of
-their inputs, and `make signoff` pins one thread count. The first clean
-run `signoff-clean` (record [runs/signoff_clean.rst](runs/signoff_clean.rst))
-signed off the lane and missed the top by setup -3.1 ps and hold -1.6 ps at
-SS, before the last two of those changes.
+The top's worst slacks are setup +1.9 ps at SS and hold +3.7 ps at FF in
+shift (+3.8 ps in func), with every sign-off check passing: routing (0
+violations), DRC, LVS, clock slew 59.5 ps (limit 60 ps), port skew 20.7 ps,
+IR 0.38%, 242.3 mW, and no barred cell. The own checks of the run pass:
+final check, withdrawn shape, scan shift (36 chains), four-state reset,
+flat timing and port arrival. `make liberty-check` fails on 306 values (run
+`liberty-check-4`, see the open items). The committed views under
+[views/](views/) are held equal to the rebuild by the sign-off command's
+`rebuilt` check at both levels. The release tables (views with sizes and
+SHA-256, stage durations, verdicts) are in
+[doc/release_files.rst](doc/release_files.rst), written by `make
+release-notes`.
+
+The flow changes behind the clean runs, each fixed at its cause, are
+recorded in [runs/closure.rst](runs/closure.rst): every repair session sets
+the flow's dont_use list, the own shift sessions time the clock-gated
+registers, the ECO's router fails on any violation left and takes out
+beforehand the wires cut inside a pin that stopped it with DRT-1231, the
+balance on the global route reads clock wires with layer RC fitted to
+extraction, the AXI clock's paths are timed in sessions of one corner after
+every clock change, the clock gates hang on the register tree, the ECO
+repairs again on its routed database extracted anew, stages restart by the
+content of their inputs, and `make signoff` pins one thread count. Release
+1.0 (commit aa4def7, run `signoff-clean-2`, record
+[runs/signoff_clean_2.rst](runs/signoff_clean_2.rst)) was the previous
+signed-off release.
 
 **RTL freeze: commit 56ea5c7.** The one RTL change since then is in the AXI
-slave (commit 64dd696): an access whose valids are low at the handshake edge
-is no longer forwarded, because a master reset between the slave's readies
-and that edge still wrote a register (bench `test=reset_axi` failed with
-`BENCH FAIL WINDOW after an AXI reset that came before the write handshake`
-and passes since). The lane's RTL is unchanged. Both levels' final netlists pass the sign-off command's equivalence and RTL
+slave (commit 64dd696): an access whose valids are low at the handshake
+edge is not forwarded (bench `test=reset_axi`). The lane's RTL is
+unchanged. Both levels' final netlists pass the sign-off command's equivalence and RTL
 comparison, the testbench on gates, scan shift and the four-state reset
 check. The placed lane outline is 79.92 by 159.84 um at a measured
 utilization of 53.4% (`lane-final-5`), and the top's die is 716.42 by
@@ -111,31 +92,29 @@ Figures are from the commit named in each row's run, listed in
 
 ## Targets and results
 
-The figures are those of release 1.0 (`signoff-clean-2`). Those of the
-head's top, which is not signed off, are in the status above and in the
-record of `signoff-clean-3`.
+The figures are those of release 1.1 (`signoff-clean-3`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `signoff-clean-2` sign-off of both levels, bench `test=workload` |
-| Trigger latency | at most 16 cycles | 11 cycles on every lane | `signoff-clean-2` sign-off of both levels, bench `test=latency` |
-| Core clock at SS, placed | worst slack -62 ps or better | lane +174.3 ps; top +18.4 ps (the flow's report after detailed placement) | `signoff-clean-2` (placement stages run in `signoff-clean`) |
-| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +6.2 ps (SS), hold +4.6 ps (SS), +6.5 ps (TT) and +4.7 ps (FF) in func, +4.6, +5.7 and +0.1 ps in shift | `signoff-clean-2` sign-off of both levels |
+| Throughput | 1 word per lane per cycle | 1.0 (least over the lanes) | `signoff-clean-3` sign-off of both levels, bench `test=workload` |
+| Trigger latency | at most 16 cycles | 11 cycles on every lane | `signoff-clean-3` sign-off of both levels, bench `test=latency` |
+| Core clock at SS, placed | worst slack -62 ps or better | lane +174.3 ps; top -1.0 ps (the flow's report after detailed placement) | `signoff-clean-3` |
+| Core clock, routed and extracted, both modes, SS, TT and FF | no negative slack | lane setup +110.7 ps (SS), hold +8.7 ps (FF); top setup +1.9 ps (SS), hold +5.4 ps (SS), +4.0 ps (TT) and +3.8 ps (FF) in func, +5.4, +4.0 and +3.7 ps in shift | `signoff-clean-3` sign-off of both levels |
 | Transition loop | one transition per cycle | +402 ps of slack at placement | `lane-place` |
-| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `lane-final-5` |
-| Channels between partitions | 10 um, at most 12 um | 10.512 um | `signoff-clean-2` (`make final-check`) |
-| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 8.1% routed | `signoff-clean-2` (`make final-check`) |
-| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: the partitions' port registers -13.6 to +21.4 ps at SS and -16.4 to +23.6 ps at FF, the top's -23.6 to +18.5 ps at SS and -14.8 to +19.1 ps at FF | `signoff-clean-2` (`make port-arrival`) |
-| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations in the router's fifth iteration, and the ECO's router in its sixth without a retry | `signoff-clean-2` |
-| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `signoff-clean-2` (`make scan-shift`) |
-| Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs, lane: 4, known in all 100 cycles after reset) | `signoff-clean-2` (`make xcheck`) |
-| Withdrawn shape | in no netlist | absent from both levels' netlists, views and GDS | `signoff-clean-2` (`make withdrawn-check`) |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% at the lane's 28.69 mW; top 0.38% at the top's 242.18 mW, each lane counted at its own run's power; estimates, since the SRAMs count their typical-only Liberty plus the limits' 2 or 4 mW each (*Kampot-TRG integration notes*, "Power") | `signoff-clean-2` sign-off of both levels |
-| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 34,999 placed cells routed; top 33,240 synthesized and 40,494 placed cells; outlines 12,774.4 um2 (lane, goal at most 12,775) and 153,585.7 um2 (top, at most 155,320); the account by unit is in the specification | `signoff-clean-2` sign-off of both levels |
-| Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `signoff-clean-2` sign-off of both levels |
-| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 99.1% and 98.9% | `signoff-clean-2` sign-off of both levels |
-| DRC, LVS | no class beyond a stock block's | both levels pass both | `signoff-clean-2` sign-off of both levels |
-| Flat timing, hold at FF across the levels | no negative slack | passes in both modes at SS and FF; every lane input meets hold at FF (worst +42.3 ps, `lane_data[74]` of lane 0); every endpoint timed in both modes (31,420 and 11,512, equal to sign-off's) | `signoff-clean-2` (`make flat-timing`) |
+| Partition utilization | 53% at RTL freeze | 53.4% placed, 56.6% routed | `signoff-clean-3` (`make final-check`) |
+| Channels between partitions | 10 um, at most 12 um | 10.512 um | `signoff-clean-3` (`make final-check`) |
+| SLVT share | at most 25% of cells | lane 21.1% placed, 18.3% routed; top 9.2% routed | `signoff-clean-3` (`make final-check`) |
+| Port registers across the levels | within 30 ps of the top's mean at every corner | routed and extracted: the partitions' port registers -17.9 to +17.8 ps at SS and -10.1 to +19.4 ps at FF, the top's -23.9 to +20.7 ps at SS and -15.4 to +18.1 ps at FF | `signoff-clean-3` (`make port-arrival`) |
+| Routing | lane M1 to M6, top M1 to M7, M8 and M9 power | lane routed on M2 to M6, 0 violations; top routed on M2 to M7, 0 violations in the router's seventh iteration, the ECO's router in its eighth without a retry, and the two hold steps' routers in their seventh and sixth | `signoff-clean-3` |
+| Scan | 4 chains per lane, 36 at the top pins | lane: 4 chains of 650 or 651 flops; top: 36 chains; all shifted with 0 mismatches on the final netlists | `signoff-clean-3` (`make scan-shift`) |
+| Four-state reset | no control output unknown | both final netlists pass (top: 7 control outputs, lane: 4, known in all 100 cycles after reset) | `signoff-clean-3` (`make xcheck`) |
+| Withdrawn shape | in no netlist | absent from both levels' netlists, views and GDS | `signoff-clean-3` (`make withdrawn-check`) |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.43% at the lane's 28.69 mW; top 0.38% at the top's 242.31 mW, each lane counted at its own run's power; estimates, since the SRAMs count their typical-only Liberty plus the limits' 2 or 4 mW each (*Kampot-TRG integration notes*, "Power") | `signoff-clean-3` sign-off of both levels |
+| Size | about 24,000 per lane, 16,000 in the top | lane 31,710 synthesized cells, 34,999 placed cells routed; top 32,802 synthesized and 41,186 placed cells; outlines 12,774.4 um2 (lane, goal at most 12,775) and 153,585.7 um2 (top, at most 155,320); the account by unit is in the specification | `signoff-clean-3` sign-off of both levels |
+| Mutants | 85% of 30, 70% of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `signoff-clean-3` sign-off of both levels |
+| Coverage | 90% of lines and branches | lane 99.6% and 99.3%; top 98.9% and 98.7% | `signoff-clean-3` sign-off of both levels |
+| DRC, LVS | no class beyond a stock block's | both levels pass both | `signoff-clean-3` sign-off of both levels |
+| Flat timing, hold at FF across the levels | no negative slack | passes in both modes at SS and FF (worst hold +2.3 ps at FF in shift and +2.5 ps in func, against sign-off's +3.7 and +3.8 ps through the lane views); every lane input meets hold at FF (worst +44.9 ps, `lane_data[74]` of lane 0); every endpoint timed in both modes (31,493 and 11,559, equal to sign-off's) | `signoff-clean-3` (`make flat-timing`) |
 
 ## Building
 
@@ -150,7 +129,7 @@ Verilator, Icarus Verilog, OpenROAD, OpenSTA and Python 3.
 | `make sim` | Runs the ten bench runs in Verilator |
 | `make lane-gp`, `make lane-place`, `make lane-check` | The lane through global placement or placement, and its floorplan and scan check |
 | `make lane-final`, `make lane-views` | The lane to GDS, and its hand-off views in `build/trg_lane/views` (LEF, Liberty written one corner per session, netlist, DEF, SPEF, GDS and the SDC of each mode) |
-| `make top-place`, `make top-final` | The top through placement, and to GDS: the tree, hold repair after it (`flow/trg_top/hold.sh`), the global route with its clock balance and hold steps (`route_hold.sh`), detailed routing, the ECO stage, the hold and clock slew step on its routed database (`eco_hold.tcl`) and fill, final report and GDS (`finish.sh`). `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
+| `make top-place`, `make top-final` | The top through placement, and to GDS: the tree, hold repair after it (`flow/trg_top/hold.sh`), the global route with its clock balance and hold steps (`route_hold.sh`), detailed routing, the ECO stage, the hold and clock slew step on its routed database (`eco_hold.tcl`), a second hold step after it (`eco_hold_2.tcl`) and fill, final report and GDS (`finish.sh`). `TOP_ROUTE_ITERATIONS` stops detailed routing at an iteration |
 | `make top-eco` | The top's ECO on its routed database (`top-final` runs it): extraction in a session of its own, then in func the clock pin and port-register balance by Vt swaps and moves, slew, setup and hold repair, hold in shift, setup and hold at SS alone and hold at FF alone, each on the extracted parasitics, and the router on the changed nets |
 | `make top-views` | The top's hand-off views in `build/trg_top/views`, as the lane's |
 | `make signoff` | Both levels from a clean checkout to GDS and views, the sign-off command at each level, and the own checks below (outside CI). Every stage runs through `scripts/stage.sh` and is skipped while the content of its inputs and the stages before it is unchanged, so an interrupted run resumes from its last finished stage. `SIGNOFF_JOBS` (8) is the one thread count of every stage |
@@ -174,11 +153,6 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The top at the head is not signed off: its first layout misses hold by
-  3.2 ps on one endpoint and the clock slew limit by 4.4 ps at three pins,
-  and the stage that mends both (`top-eco-hold`) has not finished a run.
-  Release 1.0 is the last signed-off top, and it has the AXI slave that
-  forwards an access without its handshake.
 - The lane's timestamp copy is not in step with the top's counter for the
   first edges after a core reset: a probe read the copy at 1 to 6 while the
   top counter read 3 to 8 (edges r+4 to r+9), and the two agree from r+10.
@@ -186,28 +160,30 @@ The reference documents are the interface specification
   yet in step. *Kampot-TRG interface*, "Timestamp", says that the copy holds
   the same value at every edge. Neither the design nor that sentence has
   been changed.
-- In release 1.0 the top's hold at FF in shift is +0.1 ps (`s_axi_araddr[9]` into
-  `u_axi_slave.request_address[7]`). The ECO's steps at SS alone and FF
-  alone time func only, and its shift step loads both corners, so no step
-  of the flow repairs shift at FF alone, and the margin is what was left.
+- The top's hold at FF in shift is +3.7 ps (`s_axi_bready` into
+  `u_axi_slave.s_axi_bvalid`). The ECO's steps at SS alone and FF alone
+  time func only, and its shift step loads both corners, so no step of the
+  flow repairs shift at FF alone, and the margin is what was left.
 - The views' earliest clock to output is one table built from the late
-  arrival, so it lies 19.0 to 22.8 ps (SS) and 9.5 to 11.6 ps (FF) later
-  than flat timing on the top's outputs, and the scan inputs that run into
-  the lanes differ from flat timing by up to 16.9 ps (SS) and 10.6 ps (FF),
-  a difference that the lanes' views carry and whose cause has not been
-  read. Lane, AXI,
-  trigger and reset inputs agree within 3.0 ps and the latest clock to
-  output within 1.9 ps (6.7 ps on the scan outputs). `make liberty-check`
-  (run `liberty-check-2`, flat timing against the release views) fails on
-  these 309 values, and the integration notes give the correction. On the
-  views of `signoff-clean-3`'s first layout (run `liberty-check-3`) it fails
-  on 306 values of the same kinds (earliest clock to output 18.3 to 22.9 ps
-  late at SS, scan inputs up to 9.8 ps).
-- The ECO's router ran without the retry in both clean runs after the
-  wires cut inside a pin were taken out (26 and 27 nets). The retry in a
+  arrival, so it lies 18.2 to 20.3 ps (SS) and 9.2 to 9.7 ps (FF) later than
+  flat timing on the top's outputs and up to 25.4 ps (SS) and 12.7 ps (FF)
+  on the scan outputs. The scan inputs that run into the lanes differ from
+  flat timing by up to 14.5 ps (SS) and 10.4 ps (FF), a difference that the
+  lanes' views carry and whose cause has not been read. Lane, AXI, trigger
+  and reset inputs agree within 3.0 ps and the latest clock to output
+  within 1.8 ps (8.9 ps on the scan outputs). `make liberty-check` (run
+  `liberty-check-4`, flat timing against the release views) fails on these
+  306 values, and the integration notes give the correction.
+- The top's two hold steps after the ECO (`eco_hold.tcl`,
+  `eco_hold_2.tcl`) name their pins, which sign-off of this layout found
+  short of hold or of the clock slew limit. A new layout needs its own list
+  from its sign-off, and each step starts its router over the whole
+  database (80 and 57 minutes in `signoff-clean-3`).
+- The ECO's router ran without the retry in the three clean runs after the
+  wires cut inside a pin were taken out (26, 27 and 33 nets). The retry in a
   fresh session stays as a logged fallback.
 - Without the barred HB delay cells, hold repair on the top takes BUFx2
-  cells, 4,760 of them in the release, mostly on scan hops of the global
+  cells, 5,364 of them in release 1.1, mostly on scan hops of the global
   sequencer's arc registers.
 - The layer RC that brings the balance's clock estimate to extraction acts
   on data nets too, so only the balance uses it, and the partitions' port
@@ -220,14 +196,16 @@ The reference documents are the interface specification
 - Mutant survivors that no test can reach are listed with their reasons in
   the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit aa4def7 with the layout, views and sign-off of run
-`signoff-clean-2`. The small text views of both levels (LEF, Liberty at SS,
+Release 1.1 is commit 347b1f5 with the layout, views and sign-off of run
+`signoff-clean-3`. The small text views of both levels (LEF, Liberty at SS,
 TT and FF, the SDC of each mode and the final netlist) are committed under
 [views/](views/). The GDS, SPEF and DEF stay in the build folder, and
 [doc/release_files.rst](doc/release_files.rst) gives each file's size and
-SHA-256 and the run's stage durations (3,132 s of lane stages and
-13,708 s of top stages as last run, sign-off included). The integration
-notes ([doc/integration.rst](doc/integration.rst)) are written from this
-run. The known limitations are the open items above.
+SHA-256 and the run's stage durations. The integration notes
+([doc/integration.rst](doc/integration.rst)) are written from this run. The
+known limitations are the open items above. Release 1.0 (commit aa4def7,
+run `signoff-clean-2`) has the AXI slave that forwards an access without
+its handshake and the shift SDCs that leave the clock-gated registers
+untimed in an integrator's STA.
