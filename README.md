@@ -189,8 +189,8 @@ The reference documents are the interface specification
   on data nets too, so only the balance uses it, and the partitions' port
   registers lay up to +48.2 ps from the top's mean at SS before the ECO's
   Vt swaps brought them within the window.
-- The top's own logic is 36,894 placed instances against the 16,000
-  estimate, and the lane 31,710 synthesized cells against 24,000 at the
+- The top's own logic is 37,376 placed instances in `signoff-clean-3`
+  (taps included) against the 16,000 estimate, and the lane 31,710 synthesized cells against 24,000 at the
   smallest accepted slot count. The reasons are in the record
   *PATTERN_SLOTS* in runs/.
 - Mutant survivors that no test can reach are listed with their reasons in
