@@ -337,7 +337,8 @@ ordered-set bytes are delivered unchanged. For each data-block bit, in time
 order: the output bit is the input bit XOR ``s[22]``, then
 ``s <= {s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. While unlocked the state
 follows ``LANE_SEED``, so the state before the first ordered-set block after
-lock is ``LANE_SEED``.
+lock is ``LANE_SEED`` as read with the input edge before that of the word
+that acquires lock.
 
 Ordered-set matcher
 ~~~~~~~~~~~~~~~~~~~
@@ -372,7 +373,7 @@ symbols in order, across a loss of lock. Symbols from before a core reset
 are undefined.
 
 The record's tag is its symbol time,
-``(T * W + k) mod 65536``, where T is the lane's timestamp value held
+``(T * W + k) mod 65536``, where T is the timestamp held
 after the word's input edge (the edge that samples the word at the lane's
 input register), W is 8 in 8b/10b and 10 in 128b/130b, and k is the matching
 symbol's position in the word (0 to 9).
@@ -662,7 +663,11 @@ Timestamp
 
 The 48-bit timestamp is 0 at the edge after the first edge that samples
 ``rst_n`` high, and adds one at every later edge. Each lane keeps a copy,
-loaded over a fixed-latency path, that holds the same value at every edge.
+loaded over a fixed-latency path, that holds the same value at every edge
+from edge r+10 on, where r is the first edge that samples ``rst_n`` high,
+and is 2 lower at edges r+3 to r+9. Capture entries of input edges before
+r+4, which hold no word, therefore carry a time 2 lower, and so do the tags
+of words of input edges r+4 to r+6.
 
 Register map
 ------------

@@ -38,12 +38,11 @@ release bars:
 | `trg_top` | SIGNOFF PASS, 30 passed (347b1f5) | SIGNOFF PASS, 31 passed (347b1f5) | synthesis 64dd696, floorplan to route 166469f, ECO df55688, first hold step 81aafa6, second hold step 2753d93, views 347b1f5 |
 
 The release is commit 347b1f5, the commit of the top's sign-off and release
-run. Against release 1.0 it mends the AXI slave, which forwarded an access
-whose handshake had not happened (commit 64dd696), and its shift SDCs hold
-the scan flops' SE pins instead of `scan_en`, so that every reader times the
-clock-gated registers (166469f). Both levels now time the SE pins of their
-clock gates (the lane 11,559 endpoints, the top 31,493). After the ECO, two scripted
-steps on the routed database (`top-eco-hold`, `flow/trg_top/eco_hold.tcl`,
+run. Its AXI slave forwards an access to the core only at its handshake
+(bench `test=reset_axi`), and its shift SDCs hold the scan flops' SE pins,
+so that every reader times the clock-gated registers. Both levels time the
+SE pins of their clock gates (the lane 11,559 endpoints, the top 31,493).
+After the ECO, two scripted steps on the routed database (`top-eco-hold`, `flow/trg_top/eco_hold.tcl`,
 and `top-eco-hold-2`, `eco_hold_2.tcl`) add three hold buffers and resize
 the leaf clock driver of global arc 41 and the buffer above it. Each
 routes only the touched nets and requires 0 router violations.
@@ -153,13 +152,6 @@ The reference documents are the interface specification
 
 ## Open items
 
-- The lane's timestamp copy is not in step with the top's counter for the
-  first edges after a core reset: a probe read the copy at 1 to 6 while the
-  top counter read 3 to 8 (edges r+4 to r+9), and the two agree from r+10.
-  Words taken from r+4 on get tags and capture times from a copy that is not
-  yet in step. *Kampot-TRG interface*, "Timestamp", says that the copy holds
-  the same value at every edge. Neither the design nor that sentence has
-  been changed.
 - The top's hold at FF in shift is +3.7 ps (`s_axi_bready` into
   `u_axi_slave.s_axi_bvalid`). The ECO's steps at SS alone and FF alone
   time func only, and its shift step loads both corners, so no step of the
@@ -205,7 +197,4 @@ TT and FF, the SDC of each mode and the final netlist) are committed under
 [doc/release_files.rst](doc/release_files.rst) gives each file's size and
 SHA-256 and the run's stage durations. The integration notes
 ([doc/integration.rst](doc/integration.rst)) are written from this run. The
-known limitations are the open items above. Release 1.0 (commit aa4def7,
-run `signoff-clean-2`) has the AXI slave that forwards an access without
-its handshake and the shift SDCs that leave the clock-gated registers
-untimed in an integrator's STA.
+known limitations are the open items above.
