@@ -901,6 +901,12 @@ author, and checks against those results. All ten runs pass at two slots, and
 at four slots with the cases regenerated. The findings that each run covers
 are listed in *Kampot-TRG design review*.
 
+The model does not count the testbench's clock edges, so the testbench checks
+``TRIG_TS`` itself. After the triggers of every run except ``test=workload``,
+``axi`` and the two reset runs, which raise none, it reads both halves and
+compares them with the timestamp of the last edge at which it saw ``trig_out``
+high.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
@@ -930,8 +936,10 @@ are listed in *Kampot-TRG design review*.
      - Pass
    * - ``test=coding_128b130b``
      - Block sync, descrambling, header errors, loss and relock, capture
-       readback across the wrap, and a return from 8b/10b traffic without a
-       realign, where the block search starts afresh
+       readback across the wrap, a return from 8b/10b traffic without a
+       realign, where the block search starts afresh, and the bytes after
+       the header in the word that acquires lock (0 to 9 of them), on a SKP
+       block and on a data block descrambled from ``LANE_SEED``
      - Pass
    * - ``test=xlane``
      - Cross-lane compare with lanes skewed by part of a word, deskew, tags and

@@ -95,6 +95,14 @@ def disarm(case, settle=16):
     case.idle(settle)
 
 
+def read_trigger_time(case):
+    # The model does not count the bench's edges, so these reads carry no
+    # expected value. The bench compares both halves with the timestamp of
+    # the last trig_out edge that it saw.
+    case.read(reg.TRIG_TS_LO, mask=0)
+    case.read(reg.TRIG_TS_HI, mask=0)
+
+
 def random_data(rng, count, avoid=()):
     # Data symbols without control bit, avoiding some values
     result = []
@@ -305,6 +313,7 @@ def latency(case):
     lines = stim.build_lines(sources, length)
     marks = sorted(transmitters[lane].end_line(ends[lane]) for lane in range(LANES))
     case.play(lines, expect=[mark + LATENCY for mark in marks], marks=marks)
+    read_trigger_time(case)
 
 
 # Lane sequencer
@@ -369,6 +378,7 @@ def sequencer(case):
         lane_tx.fill_to(8 + 96, 0)
     lines = stim.build_lines(sources, 96)
     case.play(lines, expect=[transmitters[lane].end_line(end) + LATENCY for lane, end in ends])
+    read_trigger_time(case)
     for lane in range(LANES):
         lane_read(case, lane, reg.LANE_STATUS, mask=0xFC, expect=6 << 2)
     disarm(case)
@@ -786,6 +796,7 @@ def coding_8b10b(case):
     lane_tx.fill_to(base + 330, 0)
     lines = stim.build_lines({0: sources[0]}, 330 * 7 // 6 + 1, valid=bubbles(7))
     case.play(lines, expect=[lane_tx.end_line(stop_end) + LATENCY])
+    read_trigger_time(case)
     read_capture(case, 0, full_entries=40)
     lane_read(case, 0, reg.CAP_TS_HI, expect=0)
     lane_read(case, 0, reg.LANE_STATUS, mask=0x1FF, expect=0x003 | (2 << 2))
@@ -1157,6 +1168,7 @@ def coding_128b130b(case):
     lines = stim.build_lines({0: sources[0]}, 330, valid=bubbles(9))
     stop_line = lane_tx.end_line(stop_end)
     case.play(lines, expect=[stop_line + LATENCY])
+    read_trigger_time(case)
     last_line = stop_line + CAPTURE_POST
     error_lines = {lane_tx.end_line(error_start + 9 + 8 * byte) for byte in range(16)}
     read_capture(case, 0, full_entries=40, every_word={last_line - line for line in error_lines})
@@ -1164,6 +1176,7 @@ def coding_128b130b(case):
 
     block_sweep(case, rng)
     coding_change(case)
+    lock_word_bytes(case)
 
 
 # Header errors, losses, slips of 1 to 129 bits and block sync searches, the
@@ -1274,6 +1287,64 @@ def coding_change(case):
         lane_read(case, lane, reg.counter_value(2))
         lane_read(case, lane, reg.counter_value(3))
     disarm(case)
+
+
+# Bytes after the header in the word that acquires block lock. Every lane
+# locks on its fourth block, with h1 of that header at its own bit of the
+# word, and the slot 0 pattern holds the 16 symbols of that block. The prefix
+# vector is clear at lock, so the pattern counts the locking block only when
+# all its bytes come through, the first of them from the locking word. The
+# first round locks on a SKP block, the second on a data block, which also
+# needs the descrambler state LANE_SEED at lock.
+LOCK_H1_BITS = (0, 1, 7, 8, 36, 64, 71, 72)
+LOCK_SEEDS = (0x000001, 0x1A2B3C, 0x555555, 0x2AAAAA, 0x7FFFFE, 0x3C3C3C, 0x0F0F0F, 0x123456)
+LOCK_SKP_AFTER = 4
+
+
+def lock_word_bytes(case):
+    rng = random.Random(19)
+    for lane in range(LANES):
+        program_sweep(case, lane, 0)
+        set_pattern(case, lane, 1, control_bytes(stim.skp_block()))
+    for data_lock in (False, True):
+        transmitters = {}
+        counted = {}
+        for lane in range(LANES):
+            seed = LOCK_SEEDS[lane] if data_lock else SWEEP_SEED
+            realign(case, lane, 1, initial=1)
+            lane_write(case, lane, reg.LANE_SEED, seed)
+
+            # Put h1 of the fourth header at the lane's bit of its word
+            prefix = (LOCK_H1_BITS[lane] - 3 * 130 - 1) % 80
+            lane_tx = Lane128b130b(rng, "1" * prefix, seed, lane)
+            for _ in range(3):
+                lane_tx.ordered_set(stim.skp_block())
+            if data_lock:
+                payload = random_data(rng, 16)
+                lane_tx.data(payload)
+                counted[lane] = 1
+            else:
+                payload = control_bytes(stim.skp_block())
+                lane_tx.ordered_set(stim.skp_block())
+                counted[lane] = 1 + LOCK_SKP_AFTER
+            for _ in range(LOCK_SKP_AFTER):
+                lane_tx.ordered_set(stim.skp_block())
+            lane_tx.data_blocks(2)
+            set_pattern(case, lane, 0, payload)
+            transmitters[lane] = lane_tx
+        arm(case, global_arm=False)
+        sources = {lane: lane_tx.source for lane, lane_tx in transmitters.items()}
+        words = min(len(lane_tx.stream) for lane_tx in transmitters.values()) // 80
+        case.play(stim.build_lines(sources, words), expect=[])
+
+        # Slot 0 counts the locking block, slot 1 the SKP blocks delivered
+        for lane in range(LANES):
+            lane_read(case, lane, reg.LANE_STATUS, mask=0x1FF, expect=0x003)
+            lane_read(case, lane, reg.counter_value(0), expect=0)
+            lane_read(case, lane, reg.counter_value(1), expect=0)
+            lane_read(case, lane, reg.counter_value(2), expect=counted[lane])
+            lane_read(case, lane, reg.counter_value(3), expect=LOCK_SKP_AFTER + int(not data_lock))
+        disarm(case)
 
 
 # Cross-lane compare
@@ -1412,6 +1483,7 @@ def xlane(case):
     expect = [max(symbol_tx[lane].end_line(ends[lane][index]) + SYMBOL_DESKEW[lane] for lane in symbol_lanes)
               + LATENCY for index in range(8)]
     case.play(lines, expect=expect)
+    read_trigger_time(case)
     case.read(reg.XLANE_MATCHES, expect=8)
     case.read(reg.XLANE_MISMATCHES, expect=0)
     disarm(case)
@@ -1647,6 +1719,7 @@ def global_sequencer(case):
     # State 5 reached, one global flag of each kind in every lane, capture stopped;
     # the high timestamp halves are 0 in any run shorter than 2^32 cycles
     case.read(reg.STATUS, expect=0x35)
+    read_trigger_time(case)
     case.read(reg.TRIG_TS_HI, expect=0)
     case.read(reg.TS_LO, mask=0)
     case.read(reg.TS_HI, expect=0)

@@ -163,3 +163,55 @@ With the aligner's restart output tied to 0 in a scratch copy, the same proof
 fails at step 7 on the five-symbol word::
 
     [run_prove] summary:   failed assertion prefix_reach._witness_.check_8235 at prefix_reach.sv:64.9-64.43 step 7
+
+Faults outside the draw
+-----------------------
+
+Two one-line faults passed all ten runs at commit dc4e215. Each now has a
+check, and each was seen to fail in a scratch copy of the RTL with the fault
+put in, the new bench and the regenerated cases. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it breaks
+     - Why no run saw it
+     - New check
+     - Failure seen on the fault
+   * - ``rtl/lane_aligner.sv``, ``stage_shift <= sync_next[6:0] + 7'd7`` on
+       lock
+     - The bytes after the header in the word that acquires block lock
+       come out one bit early, with the bit before h0 in the first of them
+     - No pattern ever spanned those bytes. The prefix vector is clear at
+       lock, so a short pattern cannot match within the first 15 symbols
+       after it, and what they hold is never seen
+     - ``test=coding_128b130b`` ends with two rounds on all eight lanes, h1
+       of the locking header at bit 0, 1, 7, 8, 36, 64, 71 or 72 of its word
+       (9, 9, 9, 8, 5, 1, 1 and 0 bytes after it). Slot 0 holds the 16
+       symbols of the locking block, a SKP block in the first round and a
+       data block from a per-lane ``LANE_SEED`` in the second. Counter 2
+       reads 5 and then 1 on every lane
+     - 21 failures on lanes 0 to 6, such as ``read 0x20048 expected
+       0x00000005 ... seen 0x00000004`` and ``read 0x20048 expected
+       0x00000001 ... seen 0x00000000``. Lane 7 passes, since its locking
+       word holds no byte
+   * - ``rtl/cfg_hub.sv``, ``top_rdata = trigger_time[31:1]`` for
+       ``TRIG_TS_LO``
+     - ``TRIG_TS_LO`` reads half the trigger's timestamp
+     - The cases read ``TRIG_TS_HI`` only, and the reset runs read
+       ``TRIG_TS_LO`` as 0, which the fault keeps
+     - The testbench keeps the edge of the last ``trig_out`` pulse since the
+       core reset and checks every read of ``TRIG_TS`` against its
+       timestamp. The six runs that trigger read both halves after their
+       triggers, and the directed latency run after each lane's
+     - Every run that triggers fails, such as ``case global command 392:
+       TRIG_TS_LO read 0x00000bf5, expected 0x000017eb for the trigger at
+       edge 6141``
+
+Both checks pass on the RTL as it is, in all ten runs at two slots and, with
+the cases regenerated, at four. The ten runs take 12.8 s on this machine
+(``test=coding_128b130b`` 3.5 s, about 2.2 s before). The trigger times in these
+runs stay below 2^16, so bits 31 to 16 of ``TRIG_TS_LO`` are read only as 0.
+The data round checks the descrambler state at lock with ``LANE_SEED``
+written long before the lock, not at the input edge before the locking word.

@@ -84,6 +84,14 @@ utilization of 53.4% (`lane-final-5`), and the top's die is 716.42 by
 214.38 um. A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
+Since release 1.1 the testbench and its cases have two more checks, with
+the RTL unchanged. `test=coding_128b130b` counts the block that acquires
+lock with a pattern of all its 16 symbols, so that the bytes after the
+header in the locking word are seen, and every run that triggers compares
+`TRIG_TS` with the timestamp of the last `trig_out` edge. Each was seen to
+fail on a one-line fault of the RTL that had passed every run (record
+*Mutants* in runs/). Release 1.1's sign-off ran the bench without them.
+
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
 [runs/](runs/). The sign-off figures of both levels are in
