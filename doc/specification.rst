@@ -901,11 +901,13 @@ author, and checks against those results. All ten runs pass at two slots, and
 at four slots with the cases regenerated. The findings that each run covers
 are listed in *Kampot-TRG design review*.
 
-The model does not count the testbench's clock edges, so the testbench checks
-``TRIG_TS`` itself. After the triggers of every run except ``test=workload``,
-``axi`` and the two reset runs, which raise none, it reads both halves and
-compares them with the timestamp of the last edge at which it saw ``trig_out``
-high.
+The cases cannot hold an absolute time, since the model does not count the
+testbench's clock edges between accesses. A second testbench,
+``trg_trigger_time_tb``, checks ``TRIG_TS`` against its own edge count. It
+triggers on ``trig_arm`` alone after idle gaps of 1 to 4096 cycles, in a
+burst of five consecutive triggers, and before and after a core reset, and
+checks each ``trig_out`` edge and both ``TRIG_TS`` halves. The sign-off
+command runs it in its coverage and mutant checks, not in the bench check.
 
 .. list-table::
    :header-rows: 1

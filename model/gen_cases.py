@@ -95,14 +95,6 @@ def disarm(case, settle=16):
     case.idle(settle)
 
 
-def read_trigger_time(case):
-    # The model does not count the bench's edges, so these reads carry no
-    # expected value. The bench compares both halves with the timestamp of
-    # the last trig_out edge that it saw.
-    case.read(reg.TRIG_TS_LO, mask=0)
-    case.read(reg.TRIG_TS_HI, mask=0)
-
-
 def random_data(rng, count, avoid=()):
     # Data symbols without control bit, avoiding some values
     result = []
@@ -313,7 +305,6 @@ def latency(case):
     lines = stim.build_lines(sources, length)
     marks = sorted(transmitters[lane].end_line(ends[lane]) for lane in range(LANES))
     case.play(lines, expect=[mark + LATENCY for mark in marks], marks=marks)
-    read_trigger_time(case)
 
 
 # Lane sequencer
@@ -378,7 +369,6 @@ def sequencer(case):
         lane_tx.fill_to(8 + 96, 0)
     lines = stim.build_lines(sources, 96)
     case.play(lines, expect=[transmitters[lane].end_line(end) + LATENCY for lane, end in ends])
-    read_trigger_time(case)
     for lane in range(LANES):
         lane_read(case, lane, reg.LANE_STATUS, mask=0xFC, expect=6 << 2)
     disarm(case)
@@ -796,7 +786,6 @@ def coding_8b10b(case):
     lane_tx.fill_to(base + 330, 0)
     lines = stim.build_lines({0: sources[0]}, 330 * 7 // 6 + 1, valid=bubbles(7))
     case.play(lines, expect=[lane_tx.end_line(stop_end) + LATENCY])
-    read_trigger_time(case)
     read_capture(case, 0, full_entries=40)
     lane_read(case, 0, reg.CAP_TS_HI, expect=0)
     lane_read(case, 0, reg.LANE_STATUS, mask=0x1FF, expect=0x003 | (2 << 2))
@@ -1168,7 +1157,6 @@ def coding_128b130b(case):
     lines = stim.build_lines({0: sources[0]}, 330, valid=bubbles(9))
     stop_line = lane_tx.end_line(stop_end)
     case.play(lines, expect=[stop_line + LATENCY])
-    read_trigger_time(case)
     last_line = stop_line + CAPTURE_POST
     error_lines = {lane_tx.end_line(error_start + 9 + 8 * byte) for byte in range(16)}
     read_capture(case, 0, full_entries=40, every_word={last_line - line for line in error_lines})
@@ -1483,7 +1471,6 @@ def xlane(case):
     expect = [max(symbol_tx[lane].end_line(ends[lane][index]) + SYMBOL_DESKEW[lane] for lane in symbol_lanes)
               + LATENCY for index in range(8)]
     case.play(lines, expect=expect)
-    read_trigger_time(case)
     case.read(reg.XLANE_MATCHES, expect=8)
     case.read(reg.XLANE_MISMATCHES, expect=0)
     disarm(case)
@@ -1719,7 +1706,6 @@ def global_sequencer(case):
     # State 5 reached, one global flag of each kind in every lane, capture stopped;
     # the high timestamp halves are 0 in any run shorter than 2^32 cycles
     case.read(reg.STATUS, expect=0x35)
-    read_trigger_time(case)
     case.read(reg.TRIG_TS_HI, expect=0)
     case.read(reg.TS_LO, mask=0)
     case.read(reg.TS_HI, expect=0)

@@ -169,7 +169,7 @@ Faults outside the draw
 
 Two one-line faults passed all ten runs at commit dc4e215. Each now has a
 check, and each was seen to fail in a scratch copy of the RTL with the fault
-put in, the new bench and the regenerated cases. The RTL is unchanged.
+put in. The RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -199,19 +199,23 @@ put in, the new bench and the regenerated cases. The RTL is unchanged.
    * - ``rtl/cfg_hub.sv``, ``top_rdata = trigger_time[31:1]`` for
        ``TRIG_TS_LO``
      - ``TRIG_TS_LO`` reads half the trigger's timestamp
-     - The cases read ``TRIG_TS_HI`` only, and the reset runs read
-       ``TRIG_TS_LO`` as 0, which the fault keeps
-     - The testbench keeps the edge of the last ``trig_out`` pulse since the
-       core reset and checks every read of ``TRIG_TS`` against its
-       timestamp. The six runs that trigger read both halves after their
-       triggers, and the directed latency run after each lane's
-     - Every run that triggers fails, such as ``case global command 392:
-       TRIG_TS_LO read 0x00000bf5, expected 0x000017eb for the trigger at
-       edge 6141``
+     - The cases never read ``TRIG_TS_LO`` after a trigger, and the model
+       cannot give its value, since it does not count the testbench's edges
+       between accesses. The reset runs read it as 0, which the fault keeps
+     - A second testbench, ``tb/trg_trigger_time_tb.sv`` (run
+       ``test=trigger_time``), triggers on ``trig_arm`` after idle gaps of 1
+       to 4096 cycles and in a burst of five, before and after a core reset,
+       and compares ``trig_out`` and both ``TRIG_TS`` halves with its own
+       edge count
+     - 16 failures, such as ``single trigger after 1 idle cycles:
+       TRIG_TS_LO read 0x00000029 (00), expected 0x00000053``
 
-Both checks pass on the RTL as it is, in all ten runs at two slots and, with
-the cases regenerated, at four. The ten runs take 12.8 s on this machine
-(``test=coding_128b130b`` 3.5 s, about 2.2 s before). The trigger times in these
-runs stay below 2^16, so bits 31 to 16 of ``TRIG_TS_LO`` are read only as 0.
-The data round checks the descrambler state at lock with ``LANE_SEED``
-written long before the lock, not at the input edge before the locking word.
+Both checks pass on the RTL as it is. The ten runs pass at two slots and,
+with the cases regenerated, at four, and take 12.7 s together in the
+sign-off command's bench check (``test=coding_128b130b`` 3.5 s in Verilator
+on this machine, about 2.2 s before). The second testbench takes 0.5 s, and
+the sign-off command runs it in its coverage and mutant checks but not in its
+bench check, and not at a release. Its trigger times reach 8,617, so bits 31
+to 14 of ``TRIG_TS_LO`` are read only as 0. The data round checks the
+descrambler state at lock with ``LANE_SEED`` written long before the lock,
+not at the input edge before the locking word.

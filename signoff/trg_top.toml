@@ -49,6 +49,14 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each through a two-flop synchronizer on core_clk"
 
+# Second testbench: TRIG_TS against the bench's own edge count, which the
+# cases of the main bench cannot hold since the model does not count its edges
+[[extra_bench]]
+top = "trg_trigger_time_tb"
+files = ["tb/trg_bench_pkg.sv", "tb/trg_trigger_time_tb.sv"]
+plusargs = ["+test=trigger_time"]
+timescale = "1ns/1ps"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -147,7 +147,6 @@ module trg_top_tb;
 
   // Edges after which trig_out read 1
   longint trig_edges[$];
-  longint last_trigger_edge;
 
   // Access requested of the AXI master
   localparam int CHECK_NONE = 0;
@@ -239,7 +238,6 @@ module trg_top_tb;
     last_edge_axi = 1'b0;
     core_release_edge = 0;
     scheduled_release_edge = 0;
-    last_trigger_edge = -1;
     snap_phase = 1'b0;
     snap_awready = 1'b0;
     snap_wready = 1'b0;
@@ -314,13 +312,6 @@ module trg_top_tb;
     snap_rresp = s_axi_rresp;
     if (judge && trig_out === 1'b1) begin
       trig_edges.push_back(core_edges);
-    end
-
-    // Note the last trigger since the core reset
-    if (rst_n !== 1'b1) begin
-      last_trigger_edge = -1;
-    end else if (judge && trig_out === 1'b1) begin
-      last_trigger_edge = core_edges;
     end
   end
 
@@ -866,9 +857,6 @@ module trg_top_tb;
           if (response === OKAY) begin
             shadow_read(address, read_data);
           end
-          if (response === OKAY && (address == TRIG_TS_LO || address == TRIG_TS_HI)) begin
-            check_trigger_time(address, read_data, $sformatf("case %s command %0d", name, pc));
-          end
           if (address == ID && data[31:8] == 24'h4B_5408 && data[7:0] != 8'(pattern_slots)) begin
             $display("bench: case %s is built for %0d pattern slots and the design has %0d, run python3 model/gen_cases.py",
                      name, data[7:0], pattern_slots);
@@ -1071,7 +1059,6 @@ module trg_top_tb;
         end
       end
       trig_edges.delete();
-      read_trigger_time($sformatf("latency lane %0d", lane));
 
       write_ok(CONTROL, 32'h0, "latency disarm");
       traffic_mode[lane] = TRAFFIC_OFF;
@@ -1195,34 +1182,6 @@ module trg_top_tb;
                  $sformatf("lane 7 SLOT_CFG[%0d] write", pattern_slots));
     expect_read(lane_address(7, slot_config_offset(pattern_slots)), 32'h0, 32'hFFFF_FFFF, SLVERR,
                 $sformatf("lane 7 SLOT_CFG[%0d] read", pattern_slots));
-  endtask
-
-  // Trigger time
-
-  // Compare a TRIG_TS half with the timestamp of the last trig_out edge
-  // The timestamp is 0 at the edge after the first edge that samples rst_n
-  // high, and that first edge follows the one at which the bench releases it.
-  task automatic check_trigger_time(logic [17:0] address, logic [31:0] data, string what);
-    logic [47:0] expected;
-    logic [31:0] half;
-    expected = last_trigger_edge < 0 ? 48'h0 : 48'(last_trigger_edge - core_release_edge - 2);
-    half = address == TRIG_TS_LO ? expected[31:0] : {16'h0, expected[47:32]};
-    check(data === half,
-          $sformatf("%s: %s read 0x%08h, expected 0x%08h for %s", what,
-                    address == TRIG_TS_LO ? "TRIG_TS_LO" : "TRIG_TS_HI", data, half,
-                    last_trigger_edge < 0 ? "no trigger since the core reset"
-                                          : $sformatf("the trigger at edge %0d", last_trigger_edge)));
-  endtask
-
-  task automatic read_trigger_time(string what);
-    logic [31:0] data;
-    logic [1:0]  response;
-    axi_read(TRIG_TS_LO, data, response);
-    check(response === OKAY, {what, ": TRIG_TS_LO read refused"});
-    check_trigger_time(TRIG_TS_LO, data, what);
-    axi_read(TRIG_TS_HI, data, response);
-    check(response === OKAY, {what, ": TRIG_TS_HI read refused"});
-    check_trigger_time(TRIG_TS_HI, data, what);
   endtask
 
   // Directed run: AXI slave

@@ -84,13 +84,16 @@ utilization of 53.4% (`lane-final-5`), and the top's die is 716.42 by
 214.38 um. A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-Since release 1.1 the testbench and its cases have two more checks, with
-the RTL unchanged. `test=coding_128b130b` counts the block that acquires
-lock with a pattern of all its 16 symbols, so that the bytes after the
-header in the locking word are seen, and every run that triggers compares
-`TRIG_TS` with the timestamp of the last `trig_out` edge. Each was seen to
-fail on a one-line fault of the RTL that had passed every run (record
-*Mutants* in runs/). Release 1.1's sign-off ran the bench without them.
+Since release 1.1 the verification has two more checks, with the RTL
+unchanged. `test=coding_128b130b` counts the block that acquires lock with a
+pattern of all its 16 symbols, so that the bytes after the header in the
+locking word are seen. A second testbench, `tb/trg_trigger_time_tb.sv`,
+compares `TRIG_TS` with the timestamp of each trigger by its own edge count,
+which the cases cannot do. The sign-off command runs it in its coverage and
+mutant checks (`signoff run signoff/trg_top.toml --only coverage`), not in
+its bench check or at a release. Each check was seen to fail on a one-line
+fault of the RTL that had passed every run (record *Mutants* in runs/).
+Release 1.1's sign-off ran neither.
 
 Figures are from the commit named in each row's run, listed in
 [the runs table](runs/runs.csv), with a record of each deciding run in
@@ -193,6 +196,9 @@ The reference documents are the interface specification
   (taps included) against the 16,000 estimate, and the lane 31,710 synthesized cells against 24,000 at the
   smallest accepted slot count. The reasons are in the record
   *PATTERN_SLOTS* in runs/.
+- `TRIG_TS` is checked only by the second testbench, which the sign-off
+  command does not run at a release. Its trigger times stay below 2^14, so
+  bits 31 to 14 of `TRIG_TS_LO` and all of `TRIG_TS_HI` are read only as 0.
 - Mutant survivors that no test can reach are listed with their reasons in
   the record *Mutants* in runs/ (lane 9, 12 and 27; top 8, 25 and 102).
 
