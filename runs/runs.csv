@@ -102,3 +102,5 @@ top-hold-probe,trg_top,"81aafa6 (layout after top-eco-hold), signoff run --only 
 signoff-clean-3 (top final),trg_top,"synth 64dd696; floorplan to route 166469f; ECO df55688; eco-hold 81aafa6; eco-hold-2, finish and views 2753d93; sign-off and --release 347b1f5; eight threads","second hold step, views, sign-off (signoff run --record) and signoff run --release: SIGNOFF PASS, 30 passed; SIGNOFF PASS with the release bars, 31 passed",+1.9 (SS),0,"+5.4 (SS), +4.0 (TT), +3.8 (FF) in func; +5.4, +4.0, +3.7 in shift",0,"0 (eco-hold-2 router: 275 275 275 14 4 0, 57 minutes); DRC and LVS pass",153585.7 (outline),41186 placed,"flow report after fill: setup +1.92, hold at FF +4.13; clock slew 59.5 ps; port skew 20.7 ps; IR 0.38%; 242.31 mW; 31493 timed endpoints; 5364 hold buffers; SLVT 9.2%; own checks: final-check, withdrawn, scan shift, xcheck, port arrival pass, flat timing passes (hold +2.3 FF shift, +2.5 FF func; lane inputs +44.9 at FF; endpoints equal to sign-off's; its first attempt failed because it ran before the sign-off report had its endpoint count); stage seconds: eco-hold-2 3455, finish 245, views 67, sign-off 1985, release 2052"
 signoff-clean-3 (lane again),trg_lane,"2753d93 (Makefile gained the second hold step, an input of the views stage); eight threads","views, sign-off (signoff run --record) and signoff run --release again: SIGNOFF PASS (29 passed) and SIGNOFF PASS with the release bars (30 passed)",+110.7 (SS),,+8.7,,0 (router); DRC and LVS pass,12774.4 (outline),34999 placed,"views equal to the committed views/trg_lane; stage seconds: views 71, sign-off 554, release 541"
 liberty-check-4,trg_top,"scripts/liberty_check.tcl at 347b1f5 on the views of release 1.1","the top's Liberty views against flat timing of both levels, SS and FF",,,,,,,,"FAIL (306 values): earliest clock to output later in the views by 18.2 to 20.3 ps (SS) and 9.2 to 9.7 ps (FF) on the top's outputs, up to 25.4 and 12.7 ps on scan_out; scan inputs into the lanes off by up to 14.5 ps (SS) and 10.4 ps (FF); latest clock to output within 1.8 ps (8.9 ps on scan_out at SS)"
+faults-dc4e215,trg_top,"75c6944 tests on dc4e215 RTL with one line changed, in scratch copies",bench runs on two one-line faults,,,,,,,,"lane_aligner stage_shift + 7'd7 on lock: test=coding_128b130b fails 21 checks (lanes 0 to 6); cfg_hub TRIG_TS_LO = trigger_time[31:1]: test=trigger_time fails 16 checks; both pass on the RTL as it is"
+ci-75c6944,both,75c6944,CI in a clean clone,,,,,,,,"10 passed 0 failed; top mutants 28 of 30 (survivors 8 25) and 19 of 20 (survivor 102) with the second testbench; coverage 98.9% lines and 98.7% branches; lock passes"
